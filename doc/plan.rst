@@ -1,0 +1,281 @@
+Kenilworth-MOR design plan
+==========================
+
+Kenilworth-MOR is the match-offset resolver of one 100G port of an intrusion-prevention processor.
+A forward multi-pattern automaton upstream reports the end offset and rule of each match, and we find where the match starts by rescanning the buffered bytes backward with a reverse automaton for the rule's group.
+The block is one flat level in ASAP7, clocked at 1.125 GHz (888 ps), with 13 SRAM macros and about 48,000 standard cells.
+What is seen at the ports and registers is specified in the interface document, and this plan covers how the block does it.
+
+Data flow
+---------
+
+Stream rows of 16 bytes enter the history writer, which stores row ``r`` in bank ``r[1:0]`` at address ``r[9:2]``, so the four 256x128 banks hold the last 1,024 rows (16 KB).
+Events enter the pending-match queue, which keeps one ring of 32 words for each rule group in a 256x64 macro and fills each lane's next-event slot.
+Each lane asks for the rows that its scan needs, the bank arbiter grants one read a bank a cycle, and the read crossbar carries the row on one of four 128-bit bank buses along the strip to the lane.
+The lane steps its reverse automaton one nibble a cycle out of its own 256x128 table, and hands the finished result to the result stage, which releases results in acceptance order.
+Tables and registers are loaded over APB3 through a request and acknowledge crossing into the core clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Storage
+   * - History writer
+     - ``mor_history_writer``
+     - Two-entry input skid, write pointer, rows written, ring of the last 8 segment starts with their tags
+   * - Pending-match queue
+     - ``mor_event_queue``
+     - Two-entry event skid, 8 rings in one 256x64 macro, acceptance numbers, slot fill
+   * - Bank arbiter
+     - ``mor_dispatch``
+     - Round-robin pointers, window check at grant
+   * - Read crossbar
+     - ``mor_crossbar``
+     - Four bank output registers, segment-start marks of the 1,024 window rows
+   * - Lane (``LANES`` copies)
+     - ``mor_lane``
+     - 256x128 table, four row buffers, next-event slot, result register
+   * - Result stage
+     - ``mor_results``
+     - 32-entry reorder buffer, two-entry output skid
+   * - APB slave
+     - ``mor_apb``
+     - APB half of the crossing
+   * - Configuration
+     - ``mor_config``
+     - Core half of the crossing, registers, table access sequencer
+   * - Clock and reset
+     - ``mor_clock_reset``
+     - Reset synchronizers, root clock gate and its enable, test clock mux
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``mor_sram_256x128``, ``mor_sram_256x64``, ``mor_clock_gate`` and ``mor_sync``.
+The kit's Verilog views of the macros OR each write into the old word, so simulation uses our own models of ``fakeram_256x128`` and ``fakeram_256x64`` with plain write semantics.
+Like the kit's views, they drive unknown read data after a cycle with ``ce_in`` low.
+
+Lane count
+~~~~~~~~~~
+
+The lane count is the top-level parameter ``LANES``.
+Throughput needs at least 8 lanes, and 9 lanes would cost a 14th macro, a 4-bit group and a 13-bit flow tag.
+The trial synthesis record in the run log gives the cell counts behind the choice of 8.
+
+Lane and its loop
+-----------------
+
+A table row is addressed by ``{state[6:0], phase}`` and holds sixteen entries of next state and accept flag.
+The loop runs in one cycle from the table's read data, through the 16-way entry select driven by the registered nibble, through the restart mux, to the table's address pins.
+The restart mux has three inputs: the next state with the other phase, the registered restart address ``{ev_rule[6:0], 0}`` of the event in the next-event slot, and the registered last address.
+Its selects are flop outputs, apart from the accept flag of the read data, which ends the scan.
+The nibble, the byte offset and every end condition other than accept are prepared a cycle ahead, so the loop sees them as flops.
+
+A lane has four row buffers: the row being consumed, the next older row of the same scan, and the first two rows of the event in the next-event slot.
+The next older row is requested as soon as a row starts to be consumed, 32 nibbles before it is needed.
+When a scan ends, the slot's two rows take over as current and next older, so a lane spends exactly 128 cycles on a 64-byte match wherever its end byte lies in the row.
+A buffer that has a read outstanding is not reused until the read returns.
+If the next nibble is not ready (a late row after lost grants) the mux selects the last address, and the held lane reads its row again, since the macro drives unknown data after a cycle with ``ce_in`` low.
+A scan that ends while the lane's result register is still full is held the same way until the result is taken.
+A lane with no event ready drops its table enable in the cycle its scan ends, and closes its clock gate.
+
+Rows are read with their window state and segment-start mark.
+A row found stale at grant only marks its buffer, and the scan ends with the flag when it needs the first nibble of that buffer.
+The result's start is the byte offset of the last step in every case, and the flag is set unless the scan ended on accept.
+
+Ordering, bounds and the window
+-------------------------------
+
+All row comparisons use the age ``d = (W - q) mod 2^20`` against the next row to be written ``W``.
+A read is granted as in the window when ``1 <= d <= min(1024, R)``, with ``R`` the rows written since reset, saturating at 1,024.
+A row with ``d = 1024`` shares its bank and address with the row being written, and the write has priority, so the read moves to the next cycle and finds the row stale.
+
+The writer marks the first row of every segment in a store of 1,024 bits, one for each window row, written with the row and read with it by the crossbar.
+A scan therefore stops at its segment start however long its event waited, and no segment bound travels with the event.
+The writer also keeps the last eight segment starts with their tags for the flow tag check when an event is accepted.
+
+Events leave the skid in order, and an event whose end row is not yet written waits there.
+Each event gets a 9-bit acceptance number as it leaves the skid, and its queue word holds the rule (15 bits), the end offset (24), the number (9) and the mismatch flag (1).
+``ev_ready`` is the registered room in the skid, so it falls once the head waits for its ring and a second event has arrived.
+
+RING_LIMIT
+~~~~~~~~~~
+
+At full stream rate the writer overtakes a row 1,024 cycles after it is written, while a lane serves one 64-byte event every 128 cycles.
+An event accepted as the k-th waiting event of its ring reaches the lane after about (k + 1) x 128 cycles and reads its last row 128 cycles later.
+With k = 4 that row is read about 770 cycles after acceptance, well inside the window, while with the first plan's 8 it would be about 1,280 cycles and the event would come back flagged.
+``RING_LIMIT`` is therefore 4 after reset.
+
+Results
+~~~~~~~
+
+A lane hands each result, with its acceptance number, to the result stage, which takes one a cycle, round robin, into the reorder buffer entry of the number's low five bits.
+A result is taken only while its number is less than 32 ahead of the release number.
+The oldest unreleased event is always in its lane or at the head of its ring, because a group's events are scanned in order, so ordering never deadlocks.
+
+Latency of a 64-byte match
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after acceptance
+     - Step
+   * - 0
+     - Event in the skid
+   * - 1
+     - Ring empty and slot free, so the event bypasses the macro into the slot, and the lane registers its first row request
+   * - 2
+     - Bank read granted (a write to the same bank costs a cycle)
+   * - 3
+     - Bank output register
+   * - 4
+     - Bank bus into the lane's row buffer
+   * - 5
+     - Restart selects the slot's start address and loads the nibble
+   * - 6 to 133
+     - 128 steps
+   * - 134
+     - Lane result register
+   * - 135
+     - Reorder buffer
+   * - 136
+     - Output skid, ``res_valid`` high
+
+This leaves 4 cycles of the 140-cycle limit for lost grants.
+
+Internal interfaces
+-------------------
+
+Widths are for ``LANES`` = 8.
+``G`` is clog2(``LANES``) and ``F`` = 38 - ``G`` is the flow tag width.
+Every unit signal named ``*_busy`` is registered and says that the unit will have work in the next cycle, for the root clock enable.
+
+Writer to banks and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``write_valid``
+     - 1
+     - A row is written this cycle
+   * - ``write_row``
+     - 20
+     - Row being written (``W``), which advances after each write
+   * - ``write_data``
+     - 128
+     - Row data
+   * - ``write_mark``
+     - 1
+     - The row starts a segment
+   * - ``rows_written``
+     - 11
+     - ``R``, saturating at 1,024
+   * - ``lookup_row`` (in), ``lookup_known``, ``lookup_tag``
+     - 20, 1, ``F``
+     - Combinational tag lookup for the queue
+
+The dispatcher owns the bank ports and gives the write priority there.
+
+Queue, lanes and dispatcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``slot_free[LANES]``
+     - lane, queue
+     - The next-event slot is empty (registered)
+   * - ``slot_load[LANES]``
+     - queue, lane
+     - Load ``slot_event`` into the slot this cycle
+   * - ``slot_event``
+     - queue, lanes
+     - Rule 15, end 24, number 9, mismatch 1
+   * - ``row_request[LANES]``, ``request_row``, ``request_buffer``
+     - lane, dispatcher
+     - One outstanding request a lane (registered), row 20 bits, buffer 2 bits
+   * - ``row_grant[LANES]``
+     - dispatcher, lane
+     - The request is taken this cycle (combinational)
+   * - ``bank_*``
+     - dispatcher, banks
+     - Chip enable, write enable, address for each bank
+   * - ``grant_*``
+     - dispatcher, crossbar
+     - For each bank: valid, lane, buffer, stale, address of the grant
+   * - ``bus_*``
+     - crossbar, lanes
+     - For each bank bus: valid, lane, buffer, stale, mark, 128 data bits
+
+A grant in cycle t reaches the lane's buffer at the end of cycle t + 2.
+
+Lanes, results and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``result_valid[LANES]``, ``result_data``, ``result_number``
+     - lane, results
+     - Rule, start, end, flag (64 bits) and acceptance number
+   * - ``result_take[LANES]``
+     - results, lane
+     - The result is taken this cycle (combinational)
+   * - ``lane_enable[LANES]``, ``lane_idle[LANES]``
+     - config, lane; lane, config
+     - Enable from ``LANE_ENABLE``; idle state for ``STATUS`` and table access
+   * - ``table_write[LANES]``, ``table_read[LANES]``
+     - config, lane
+     - One-cycle table access strobes
+   * - ``table_row``, ``table_word``, ``table_wdata``
+     - config, lanes
+     - Row 8 bits, word 2 bits, data 128 bits
+   * - ``table_rdata[LANES]``
+     - lane, config
+     - Word ``table_word`` of the row read, registered, two cycles after the strobe
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 888 ps (``func``), 10 ns (``shift``)
+     - Everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave and its half of the crossing
+
+The root clock gate sits beside the ``clk`` pin at the middle of the north edge.
+The input skids, the root-enable register, the reset synchronizer and the core half of the APB crossing stay outside it.
+The root enable is registered next to the gate from the units' ``*_busy`` flags, the occupancy of the skids and a synchronized APB request, so the gate opens in the cycle after a beat or event lands in its skid.
+Each unit, each lane and each row buffer, bank output register and register bank has its own gate under the root.
+Every gate's test enable is ``scan_en`` or the synchronized core reset, so a reset reaches every flop (DR-1).
+
+Resets and modes
+~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``presetn`` each pass a two-flop synchronizer of ordinary flops, and the logic uses the synchronized reset synchronously, so every flop can be scanned.
+The core half of the crossing answers a request that is pending when the core reset ends with an error and no access.
+In ``test_mode`` the APB domain is clocked from ``clk`` through the test clock mux.
+The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (``test_mode`` high, ``clk`` at 10 ns).
+``scan_en`` is left free in ``shift`` so that capture paths between the two halves of the crossing are timed on one clock as well as the shift paths.
