@@ -149,7 +149,7 @@ Internal interfaces
 -------------------
 
 Widths are for ``LANES`` = 8.
-``G`` is clog2(``LANES``) and ``F`` = 38 - ``G`` is the flow tag width.
+``G`` is clog2(``LANES``) and ``F`` = 17 - ``G`` is the flow tag width.
 Every unit signal named ``*_busy`` is registered and says that the unit will have work in the next cycle, for the root clock enable.
 
 Writer to banks and crossbar

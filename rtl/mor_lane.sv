@@ -1,0 +1,588 @@
+// A lane rescans the history backward through its group's reverse automaton, one nibble a cycle, out of its own table.
+// The loop runs from the table's read data through the entry select and the restart mux back to the address pins, and we prepare every select on it a cycle ahead except the accept bit.
+// Four row buffers hold the row being consumed, the next older row and the first two rows of the event in the slot, and their roles move by pointer, so the next scan starts in the cycle after the last one ends.
+// A late row or a full result register holds the lane on its last address, and the table reads that row again.
+
+module mor_lane #(
+  parameter int LANE = 0
+) (
+  input  logic           clk_root,
+  input  logic           core_reset,
+  input  logic           gate_open,
+  input  logic           lane_enable,
+  output logic           lane_idle,
+  output logic           slot_free,
+  input  logic           slot_load,
+  input  logic [48:0]    slot_event,
+  output logic           row_request,
+  output logic [19:0]    request_row,
+  output logic [1:0]     request_buffer,
+  input  logic           row_grant,
+  input  logic [3:0]     bus_valid,
+  input  logic [4*4-1:0] bus_lane,
+  input  logic [4*2-1:0] bus_buffer,
+  input  logic [3:0]     bus_stale,
+  input  logic [3:0]     bus_mark,
+  input  logic [4*128-1:0] bus_data,
+  output logic           result_valid,
+  output logic [63:0]    result_data,
+  output logic [8:0]     result_number,
+  input  logic           result_take,
+  input  logic           table_write,
+  input  logic           table_read,
+  input  logic [7:0]     table_row,
+  input  logic [1:0]     table_word,
+  input  logic [127:0]   table_wdata,
+  output logic [31:0]    table_rdata,
+  output logic           lane_busy
+);
+
+  localparam logic [3:0] LANE_INDEX = 4'(LANE);
+
+  // Slot register
+  logic        slot_valid;
+  logic [14:0] slot_rule;
+  logic [23:0] slot_end;
+  logic [8:0]  slot_number;
+  logic        slot_mismatch;
+
+  // Event being scanned
+  logic [14:0] scan_rule;
+  logic [23:0] scan_end;
+  logic [8:0]  scan_number;
+
+  // Scan position
+  logic        scan_active;
+  logic        step_phase;
+  logic [3:0]  step_nibble;
+  logic [23:0] step_offset;
+  // The older row has a register of its own, so neither the request mux nor the offset needs a decrement.
+  logic [19:0] older_row;
+  logic [7:0]  last_address;
+
+  // Prepared step conditions
+  logic        step_end;
+  logic        accept_enable;
+  logic        plan_step;
+  logic        plan_restart;
+  logic        plan_enable;
+  logic        end_restart;
+  logic        end_enable;
+
+  // Row buffers and their roles
+  logic [127:0] buffer_data [4];
+  logic [3:0]   buffer_waiting;
+  logic [3:0]   buffer_filled;
+  logic [3:0]   buffer_stale;
+  logic [3:0]   buffer_mark;
+  logic [1:0]   current_buffer;
+  logic [1:0]   older_buffer;
+  logic         older_held;
+  logic [1:0]   first_buffer;
+  logic         first_held;
+  logic [1:0]   second_buffer;
+  logic         second_held;
+
+  // Table access
+  logic        table_capture;
+  logic [1:0]  table_word_select;
+
+  // Lane clock
+  logic clk_lane;
+  logic lane_wake;
+
+  assign lane_wake = lane_busy | slot_load | table_write | table_read;
+
+  mor_clock_gate u_lane_gate (
+    .clk         (clk_root),
+    .enable      (lane_wake),
+    .test_enable (gate_open),
+    .gated_clk   (clk_lane)
+  );
+
+  // Bank bus responses
+  logic [3:0]   bus_hit;
+  logic         response_valid;
+  logic [1:0]   response_buffer;
+  logic         response_stale;
+  logic         response_mark;
+  logic [127:0] response_data;
+  logic [3:0]   response_to;
+
+  always_comb begin
+    response_buffer = 2'd0;
+    response_stale = 1'b0;
+    response_mark = 1'b0;
+    response_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      bus_hit[b] = bus_valid[b] & (bus_lane[b*4 +: 4] == LANE_INDEX);
+      response_buffer = response_buffer | ({2{bus_hit[b]}} & bus_buffer[b*2 +: 2]);
+      response_stale = response_stale | (bus_hit[b] & bus_stale[b]);
+      response_mark = response_mark | (bus_hit[b] & bus_mark[b]);
+      response_data = response_data | ({128{bus_hit[b]}} & bus_data[b*128 +: 128]);
+    end
+    response_valid = |bus_hit;
+    for (int i = 0; i < 4; i++) begin
+      response_to[i] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        response_to[i] = response_to[i] | (bus_hit[b] & (bus_buffer[b*2 +: 2] == 2'(i)));
+      end
+      response_to[i] = response_to[i] & buffer_waiting[i];
+    end
+  end
+
+  // Table loop
+  logic [127:0] table_read_data;
+  logic [7:0]   entry;
+  logic         accept;
+  logic         select_step;
+  logic         select_restart;
+  logic         table_enable;
+  logic         table_access;
+  logic [7:0]   held_address;
+  logic [7:0]   table_address;
+
+  assign entry = table_read_data[8*step_nibble +: 8];
+  assign accept = accept_enable & entry[7];
+  assign select_step = plan_step & ~accept;
+  assign select_restart = accept ? end_restart : plan_restart;
+  assign table_access = table_write | table_read;
+  assign table_enable = (accept ? end_enable : plan_enable) | table_access;
+
+  // The configuration row enters through the held leg, ahead of the loop mux, so the loop keeps three inputs.
+  assign held_address = table_access ? table_row : last_address;
+
+  always_comb begin
+    if (select_step)
+      table_address = {entry[6:0], ~step_phase};
+    else if (select_restart)
+      table_address = {slot_rule[6:0], 1'b0};
+    else
+      table_address = held_address;
+  end
+
+  mor_sram_256x128 u_table (
+    .clk          (clk_lane),
+    .chip_enable  (table_enable),
+    .write_enable (table_write),
+    .address      (table_address),
+    .write_data   (table_wdata),
+    .read_data    (table_read_data)
+  );
+
+  // Outcome of this cycle
+  logic advance;
+  logic restart;
+  logic commit;
+  logic rotate;
+  logic row_start;
+  logic slot_instant;
+  logic immediate;
+  logic result_load;
+
+  assign row_start = step_offset[3:0] == 4'd0;
+  assign advance = select_step;
+  assign restart = select_restart;
+  assign commit = scan_active & ~result_valid & (accept | step_end);
+  assign rotate = advance & step_phase & row_start;
+  assign slot_instant = slot_mismatch | (first_held & buffer_filled[first_buffer] & buffer_stale[first_buffer]);
+  assign immediate = slot_valid & lane_enable & ~scan_active & slot_instant & (~result_valid | result_take);
+  assign result_load = commit | immediate;
+
+  // Nibble candidates
+  logic [4:0] current_index;
+  logic [4:0] first_index;
+  logic [3:0] buffer_pick [4];
+  logic [3:0] current_pick;
+  logic [3:0] older_pick;
+  logic [3:0] first_pick;
+
+  assign current_index = step_phase ? {step_offset[3:0] - 4'd1, 1'b0} : {step_offset[3:0], 1'b1};
+  assign first_index = {slot_end[3:0], 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (scan_active & (current_buffer == 2'(i)))
+        buffer_pick[i] = buffer_data[i][4*current_index +: 4];
+      else
+        buffer_pick[i] = buffer_data[i][4*first_index +: 4];
+    end
+  end
+
+  assign current_pick = buffer_pick[current_buffer];
+  assign first_pick = buffer_pick[first_buffer];
+  assign older_pick = buffer_data[older_buffer][123:120];
+
+  // Row requests
+  logic       need_older;
+  logic       need_first;
+  logic       need_second;
+  logic [3:0] buffer_held;
+  logic [3:0] buffer_free;
+  logic [1:0] free_buffer;
+  logic       request_open;
+  logic       request_load;
+  logic       load_older;
+  logic       load_first;
+  logic       load_second;
+  logic [19:0] second_row;
+  logic [19:0] request_row_next;
+
+  assign need_older = scan_active & ~older_held & ~buffer_mark[current_buffer];
+  assign need_first = (slot_valid & ~slot_mismatch & ~first_held) | (slot_load & ~slot_event[0]);
+  assign need_second = slot_valid & ~slot_mismatch & first_held & ~second_held & ~(buffer_filled[first_buffer] & (buffer_mark[first_buffer] | buffer_stale[first_buffer]));
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      buffer_held[i] = (scan_active & (current_buffer == 2'(i))) | (older_held & (older_buffer == 2'(i))) | (first_held & (first_buffer == 2'(i))) | (second_held & (second_buffer == 2'(i)));
+    end
+    buffer_free = ~buffer_held & ~buffer_waiting;
+    free_buffer = 2'd3;
+    for (int i = 2; i >= 0; i--) begin
+      if (buffer_free[i])
+        free_buffer = 2'(i);
+    end
+  end
+
+  assign request_open = ~row_request | row_grant;
+  assign request_load = request_open & (|buffer_free) & (need_older | need_first | need_second);
+  assign load_older = request_load & need_older;
+  assign load_first = request_load & ~need_older & need_first;
+  assign load_second = request_load & ~need_older & ~need_first;
+
+  assign second_row = slot_end[23:4] - 20'd1;
+
+  always_comb begin
+    if (need_older)
+      request_row_next = older_row;
+    else if (slot_load)
+      request_row_next = slot_event[33:14];
+    else if (need_first)
+      request_row_next = slot_end[23:4];
+    else
+      request_row_next = second_row;
+  end
+
+  // Buffer state of the next cycle
+  logic [3:0] buffer_waiting_next;
+  logic [3:0] buffer_filled_next;
+  logic [3:0] buffer_arrived;
+  logic [3:0] buffer_stale_next;
+  logic [3:0] buffer_mark_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      buffer_waiting_next[i] = (request_load & (free_buffer == 2'(i))) | (buffer_waiting[i] & ~response_to[i]);
+      buffer_arrived[i] = buffer_filled[i] | response_to[i];
+      buffer_filled_next[i] = ~(request_load & (free_buffer == 2'(i))) & buffer_arrived[i];
+      buffer_stale_next[i] = response_to[i] ? response_stale : buffer_stale[i];
+      buffer_mark_next[i] = response_to[i] ? response_mark : buffer_mark[i];
+    end
+  end
+
+  // Roles after this cycle's request
+  logic [1:0] older_buffer_claimed;
+  logic       older_held_claimed;
+  logic       first_held_claimed;
+  logic [1:0] second_buffer_claimed;
+  logic       second_held_claimed;
+
+  assign older_buffer_claimed = load_older ? free_buffer : older_buffer;
+  assign older_held_claimed = older_held | load_older;
+  assign first_held_claimed = first_held | load_first;
+  assign second_buffer_claimed = load_second ? free_buffer : second_buffer;
+  assign second_held_claimed = second_held | load_second;
+
+  // Roles of the next cycle
+  logic [1:0] current_buffer_next;
+  logic [1:0] older_buffer_next;
+  logic       older_held_next;
+  logic       first_held_next;
+  logic       second_held_next;
+
+  always_comb begin
+    current_buffer_next = current_buffer;
+    older_buffer_next = older_buffer_claimed;
+    older_held_next = older_held_claimed;
+    first_held_next = first_held_claimed;
+    second_held_next = second_held_claimed;
+    if (restart) begin
+      current_buffer_next = first_buffer;
+      older_buffer_next = second_buffer_claimed;
+      older_held_next = second_held_claimed;
+      first_held_next = 1'b0;
+      second_held_next = 1'b0;
+    end else begin
+      if (commit) begin
+        older_held_next = 1'b0;
+      end else if (rotate) begin
+        current_buffer_next = older_buffer;
+        older_held_next = 1'b0;
+      end
+      if (immediate) begin
+        first_held_next = 1'b0;
+        second_held_next = 1'b0;
+      end
+    end
+  end
+
+  // Scan state of the next cycle
+  logic        scan_active_next;
+  logic        step_phase_next;
+  logic [3:0]  step_nibble_next;
+  logic [23:0] step_offset_next;
+  logic [19:0] older_row_next;
+  logic        slot_valid_next;
+  logic        result_valid_next;
+  logic        row_request_next;
+
+  assign scan_active_next = restart | (scan_active & ~commit);
+  assign slot_valid_next = slot_load | (slot_valid & ~restart & ~immediate);
+  assign result_valid_next = (result_valid & ~result_take) | result_load;
+  assign row_request_next = request_load | (row_request & ~row_grant);
+
+  always_comb begin
+    step_phase_next = step_phase;
+    step_nibble_next = step_nibble;
+    step_offset_next = step_offset;
+    older_row_next = older_row;
+    if (restart) begin
+      step_phase_next = 1'b0;
+      step_nibble_next = first_pick;
+      step_offset_next = slot_end;
+      older_row_next = second_row;
+    end else if (rotate) begin
+      step_phase_next = 1'b0;
+      step_nibble_next = older_pick;
+      step_offset_next = {older_row, 4'd15};
+      older_row_next = older_row - 20'd1;
+    end else if (advance) begin
+      step_phase_next = ~step_phase;
+      step_nibble_next = current_pick;
+      if (step_phase)
+        step_offset_next[3:0] = step_offset[3:0] - 4'd1;
+    end
+  end
+
+  // Conditions of the next step
+  // A phase 1 step next cycle stays in its row with the same roles, so these terms need no rotation.
+  // They read the roles held before this cycle's request, since a buffer claimed now cannot arrive by next cycle, and that keeps row_grant off their paths.
+  logic phase_one_next;
+  logic older_filled_next;
+  logic older_stale_next;
+  logic step_end_next;
+  logic step_ready_next;
+  logic restart_ready_next;
+
+  assign phase_one_next = scan_active_next & step_phase_next;
+  assign older_filled_next = older_held & buffer_arrived[older_buffer];
+  assign older_stale_next = older_filled_next & buffer_stale_next[older_buffer];
+  assign step_end_next = phase_one_next & row_start & (buffer_mark[current_buffer] | older_stale_next);
+  assign step_ready_next = ~phase_one_next | ~row_start | older_filled_next;
+  assign restart_ready_next = slot_valid & ~restart & lane_enable & ~slot_mismatch & first_held & buffer_arrived[first_buffer] & ~buffer_stale_next[first_buffer];
+
+  // Mux plan of the next cycle
+  logic plan_step_next;
+  logic plan_restart_next;
+  logic plan_enable_next;
+  logic end_restart_next;
+  logic end_enable_next;
+
+  assign end_restart_next = restart_ready_next & ~result_valid_next;
+  assign end_enable_next = restart_ready_next | result_valid_next;
+  assign plan_step_next = scan_active_next & ~step_end_next & step_ready_next;
+  assign plan_restart_next = scan_active_next ? (step_end_next & end_restart_next) : restart_ready_next;
+  assign plan_enable_next = scan_active_next ? (~step_end_next | end_enable_next) : restart_ready_next;
+
+  // Lane status
+  logic lane_work_next;
+
+  // A wanted request counts as work even before it is loaded, which keeps the free buffer search off this path.
+  assign lane_work_next = scan_active_next | slot_valid_next | result_valid_next | (row_request & ~row_grant) | need_older | need_first | need_second | (|(buffer_waiting & ~response_to));
+
+  // Control registers
+  always_ff @(posedge clk_lane) begin
+    if (core_reset) begin
+      scan_active <= 1'b0;
+      step_end <= 1'b0;
+      accept_enable <= 1'b0;
+      plan_step <= 1'b0;
+      plan_restart <= 1'b0;
+      plan_enable <= 1'b0;
+      end_restart <= 1'b0;
+      end_enable <= 1'b0;
+      slot_valid <= 1'b0;
+      result_valid <= 1'b0;
+      row_request <= 1'b0;
+      buffer_waiting <= 4'd0;
+      buffer_filled <= 4'd0;
+      older_held <= 1'b0;
+      first_held <= 1'b0;
+      second_held <= 1'b0;
+      table_capture <= 1'b0;
+      lane_busy <= 1'b0;
+      lane_idle <= 1'b1;
+    end else begin
+      scan_active <= scan_active_next;
+      step_end <= step_end_next;
+      accept_enable <= phase_one_next;
+      plan_step <= plan_step_next;
+      plan_restart <= plan_restart_next;
+      plan_enable <= plan_enable_next;
+      end_restart <= end_restart_next;
+      end_enable <= end_enable_next;
+      slot_valid <= slot_valid_next;
+      result_valid <= result_valid_next;
+      row_request <= row_request_next;
+      buffer_waiting <= buffer_waiting_next;
+      buffer_filled <= buffer_filled_next;
+      older_held <= older_held_next;
+      first_held <= first_held_next;
+      second_held <= second_held_next;
+      table_capture <= table_read;
+      lane_busy <= lane_work_next | table_read;
+      lane_idle <= ~lane_work_next;
+    end
+  end
+
+  always_ff @(posedge clk_lane) begin
+    step_phase <= step_phase_next;
+    step_nibble <= step_nibble_next;
+    step_offset <= step_offset_next;
+    older_row <= older_row_next;
+    last_address <= table_address;
+    buffer_stale <= buffer_stale_next;
+    buffer_mark <= buffer_mark_next;
+    current_buffer <= current_buffer_next;
+    older_buffer <= older_buffer_next;
+    if (load_first)
+      first_buffer <= free_buffer;
+    if (load_second)
+      second_buffer <= free_buffer;
+    if (table_read)
+      table_word_select <= table_word;
+  end
+
+  // Slot free follows the enable even while the lane clock is stopped.
+  always_ff @(posedge clk_root) begin
+    if (core_reset)
+      slot_free <= 1'b0;
+    else
+      slot_free <= ~slot_valid_next & lane_enable;
+  end
+
+  // Row buffer data
+  for (genvar i = 0; i < 4; i++) begin : g_buffer
+    logic         clk_buffer;
+    logic [127:0] data;
+
+    mor_clock_gate u_gate (
+      .clk         (clk_root),
+      .enable      (response_to[i]),
+      .test_enable (gate_open),
+      .gated_clk   (clk_buffer)
+    );
+
+    always_ff @(posedge clk_buffer) begin
+      data <= response_data;
+    end
+
+    assign buffer_data[i] = data;
+  end
+
+  // Slot
+  logic clk_slot;
+
+  mor_clock_gate u_slot_gate (
+    .clk         (clk_root),
+    .enable      (slot_load),
+    .test_enable (gate_open),
+    .gated_clk   (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot) begin
+    slot_rule <= slot_event[48:34];
+    slot_end <= slot_event[33:10];
+    slot_number <= slot_event[9:1];
+    slot_mismatch <= slot_event[0];
+  end
+
+  // Event being scanned
+  logic clk_scan;
+
+  mor_clock_gate u_scan_gate (
+    .clk         (clk_root),
+    .enable      (restart),
+    .test_enable (gate_open),
+    .gated_clk   (clk_scan)
+  );
+
+  always_ff @(posedge clk_scan) begin
+    scan_rule <= slot_rule;
+    scan_end <= slot_end;
+    scan_number <= slot_number;
+  end
+
+  // Result register
+  logic clk_result;
+
+  mor_clock_gate u_result_gate (
+    .clk         (clk_root),
+    .enable      (result_load),
+    .test_enable (gate_open),
+    .gated_clk   (clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
+    if (commit) begin
+      result_data <= {scan_rule, step_offset, scan_end, ~accept};
+      result_number <= scan_number;
+    end else begin
+      result_data <= {slot_rule, slot_end, slot_end, 1'b1};
+      result_number <= slot_number;
+    end
+  end
+
+  // Request register
+  logic clk_request;
+
+  mor_clock_gate u_request_gate (
+    .clk         (clk_root),
+    .enable      (request_load),
+    .test_enable (gate_open),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    request_row <= request_row_next;
+    request_buffer <= free_buffer;
+  end
+
+  // Table read word
+  logic clk_rdata;
+
+  mor_clock_gate u_rdata_gate (
+    .clk         (clk_root),
+    .enable      (table_capture),
+    .test_enable (gate_open),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata) begin
+    table_rdata <= table_read_data[32*table_word_select +: 32];
+  end
+
+  // Invariants
+  // At most one bank bus carries this lane's response.
+  assert property (@(posedge clk_root) disable iff (core_reset) (bus_hit & (bus_hit - 4'd1)) == 4'd0);
+
+  // A response comes back only to a buffer that waits for one.
+  assert property (@(posedge clk_root) disable iff (core_reset) ~response_valid | buffer_waiting[response_buffer]);
+
+  // The queue loads only an empty slot.
+  assert property (@(posedge clk_root) disable iff (core_reset) ~slot_load | slot_free);
+
+  // Table access comes only while no scan runs or starts.
+  assert property (@(posedge clk_root) disable iff (core_reset) ~table_access | (~scan_active & ~plan_restart));
+
+endmodule
