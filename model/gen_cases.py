@@ -20,6 +20,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 FLOW_X, FLOW_Y, FLOW_Z = 0x1234, 0x0ABC, 0x3FFF
+TAG_MASK = 0x3FFF
 
 # marker automata: scan state, hit state, marker byte
 M1, M2, M3, M4 = 1, 3, 5, 7
@@ -148,6 +149,15 @@ def _event(entry, history):
     if flow is None:
         flow = history.tags[entry["end"] // ROW_BYTES]
     return Event(entry["rule"], entry["group"], entry["end"], flow)
+
+
+def distinct_tags(rng, count, around):
+    """Random flow tags, then the same inverted, with no two neighbours alike."""
+    while True:
+        tags = [rng.getrandbits(14) for _ in range(count)]
+        run = [around] + tags + [tag ^ TAG_MASK for tag in tags] + [around]
+        if all(a != b for a, b in zip(run, run[1:])):
+            return tags
 
 
 def setup_tables(scenario, lanes, automata):
@@ -297,6 +307,39 @@ def build_basic():
         traffic.events[-1]["wait_rows"] = end // 16 + 4
         traffic.events[-1]["wait_results"] = 17 + k
     traffic.commit(result_lag=1000)
+    scenario.wait(results=33)
+
+    # flow tag check at every ring position, each tag bit both ways
+    tags = distinct_tags(rng, 10, FLOW_X)
+    for inverted in (0, TAG_MASK):
+        tag_round = [tag ^ inverted for tag in tags]
+        traffic = Traffic(scenario, rng)
+        first = scenario.rows
+        for tag in tag_round:
+            traffic.add_rows(1, tag)
+        total = first + len(tag_round)
+        for j, tag in enumerate(tag_round):
+            row = first + j
+            traffic.put(row * 16 + rng.randrange(8), 0xA5)
+            bit = (3 * j + inverted) % 14
+            ends = sorted(row * 16 + rng.randrange(16) for _ in range(2))
+            traffic.event(rule(0x80 + 2 * j, M1), j % 8, ends[0], wait_rows=total, settled=True)
+            traffic.event(rule(0x81 + 2 * j, M1), (j + 4) % 8, ends[1], flow=tag ^ (1 << bit),
+                          wait_rows=total, settled=True)
+        traffic.commit()
+        scenario.wait(results=len(scenario.epoch.events))
+
+    # DR-12 with the stream stopped
+    # No write takes a grant from the lane then, so the plan's latency table holds to the cycle.
+    traffic = Traffic(scenario, rng)
+    base = scenario.rows
+    ready = len(scenario.epoch.events)
+    traffic.add_rows(48, FLOW_X)
+    for k in range(8):
+        end = (base + 6 + 5 * k) * 16 + (5 * k) % 16
+        traffic.match(M1, k, end, 64, 0xA0 + k, result_class=C_LATENCY | C_STOPPED)
+        traffic.events[-1].update(wait_rows=base + 48, wait_results=ready + k, settled=True)
+    traffic.commit()
     finish(scenario)
     return scenario
 
@@ -359,7 +402,11 @@ def build_window():
     # a full window with the stream stopped
     scenario.event(rule(0x17, CONCAT), 7, 1099 * 16 + 15, wait_rows=total, settled=True)
     scenario.event(rule(0x18, M1), 0, 1039 * 16 + 8, wait_rows=total, settled=True)
-    scenario.wait(results=12)
+    # an end row outside the window in every lane
+    for lane in range(8):
+        scenario.event(rule(0x30 + lane, M1), lane, (20 + 7 * lane) * 16 + 2 * lane,
+                       wait_rows=total, settled=True)
+    scenario.wait(results=20)
 
     # stream runs again
     traffic = Traffic(scenario, rng)
@@ -368,8 +415,39 @@ def build_window():
         end = (1110 + 20 * k) * 16 + 2 * k
         traffic.match(M1 if k % 2 else M2, k, end, 30 + 5 * k, 0x20 + k)
     traffic.commit(result_lag=1000)
+    scenario.wait(results=28)
+    segment_marks(scenario, rng)
     finish(scenario)
     return scenario
+
+
+def segment_marks(scenario, rng):
+    """Scans across every row of the crossbar's mark store.
+
+    In each 64-row block the last row of every bank starts a one-row segment, and the 60 rows
+    below belong to the segment that began in the block before. A mark written to the wrong
+    row of its group then shows in the scans below, with the stream stopped and the window
+    holding 16 whole blocks.
+    """
+    block = 64
+    scenario.fill(-scenario.rows % block, FILL_ROW, FLOW_X)
+    first = scenario.rows
+    tags = rng.sample([tag for tag in range(1, TAG_MASK + 1) if tag != FLOW_X], 5)
+    tag = FLOW_X
+    for n in range(17):
+        scenario.fill(block - 4, FILL_ROW, tag)
+        for k in range(4):
+            tag = tags[(4 * n + k) % len(tags)]
+            scenario.row(bytes(rng.choice(FILLER) for _ in range(16)), tag)
+    total = scenario.rows
+    count = 0
+    for n in range(1, 17):
+        base = first + block * n
+        ends = [(base + block - 5) * 16 + 15]
+        ends += [(base + block - 4 + k) * 16 + rng.randrange(16) for k in range(4)]
+        for end in ends:
+            scenario.event(rule(0x40 + count, M1), count % 8, end, wait_rows=total, settled=True)
+            count += 1
 
 
 def build_stale():
@@ -409,7 +487,7 @@ def build_stale():
 
 
 def build_flows():
-    """DR-4: 64-byte packets alternating flow tags, with every lane busy.
+    """DR-4: 64-byte packets taking four flow tags in turn, with every lane busy.
 
     Some packets are one or two rows long, the short-segment case, and some
     follow a packet of their own flow, so that the two form one segment.
@@ -421,12 +499,12 @@ def build_flows():
     scenario.op(OP_START_TRAFFIC)
     traffic = Traffic(scenario, rng)
     packets = []
-    flows = [FLOW_X, FLOW_Y]
+    flows = [FLOW_X, FLOW_Y, FLOW_X ^ TAG_MASK, FLOW_Y ^ TAG_MASK]
     for p in range(110):
         rows = 4 if p % 9 not in (4, 7) else (1 if p % 9 == 4 else 2)
-        flow = flows[p % 2]
+        flow = flows[p % 4]
         if p % 13 == 6:
-            flow = flows[(p - 1) % 2]
+            flow = flows[(p - 1) % 4]
         start = traffic.next_offset
         traffic.add_rows(rows, flow)
         packets.append((start, rows * ROW_BYTES, flow))
@@ -454,7 +532,7 @@ def build_flows():
                 older = packets[p - 2]
                 traffic.put(older[0] + rng.randrange(older[1]), marker)
             elif case == 4:
-                event_flow = FLOW_Z
+                event_flow = flow ^ (1 << rng.randrange(14))
             traffic.event(rule(0x100 + number, scan), group, end, flow=event_flow)
             number += 1
     traffic.commit(result_lag=1000, accept_slack=4)

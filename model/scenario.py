@@ -20,7 +20,7 @@ E_EVENT, E_IDLE, E_SETTLED, E_EPOCH, E_END = 0, 1, 2, 4, 15
 # result program kinds
 R_RESULT, R_EPOCH, R_END = 0, 4, 15
 # result classes
-C_EITHER, C_LATENCY, C_INTERVAL = 1, 2, 4
+C_EITHER, C_LATENCY, C_INTERVAL, C_STOPPED = 1, 2, 4, 8
 
 # control operations
 OP_END = 0x00

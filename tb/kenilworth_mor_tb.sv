@@ -16,7 +16,7 @@ module kenilworth_mor_tb;
   localparam int E_EVENT = 0, E_IDLE = 1, E_SETTLED = 2, E_EPOCH = 4;
   localparam int SETTLE_CYCLES = 16;
   localparam int R_RESULT = 0, R_EPOCH = 4;
-  localparam int C_EITHER = 1, C_LATENCY = 2, C_INTERVAL = 4;
+  localparam int C_EITHER = 1, C_LATENCY = 2, C_INTERVAL = 4, C_STOPPED = 8;
 
   localparam int OP_END = 'h00, OP_WAIT_ROWS = 'h01, OP_WAIT_RESULTS = 'h02;
   localparam int OP_WAIT_EVENTS = 'h03, OP_WAIT_CYCLES = 'h04, OP_START_TRAFFIC = 'h05;
@@ -26,6 +26,7 @@ module kenilworth_mor_tb;
   localparam int OP_CHECK_EVENTS = 'h30, OP_CHECK_RESULTS = 'h31, OP_CHECK_QUIET = 'h33;
 
   localparam int LATENCY_LIMIT = 140;
+  localparam int STOPPED_LATENCY = 136;
   localparam real INTERVAL_LIMIT = 16.0;
   localparam int WATCHDOG_CYCLES = 150000;
 
@@ -338,6 +339,10 @@ module kenilworth_mor_tb;
       // DR-12: 64-byte match, lane free, nothing older pending
       if (latency > LATENCY_LIMIT)
         fail($sformatf("DR-12 result %0d took %0d cycles from acceptance", results_seen, latency));
+      // with no row writes no grant is lost, so the event must take the slot bypass
+      if ((result_class & C_STOPPED) != 0 && latency > STOPPED_LATENCY)
+        fail($sformatf("DR-12 result %0d took %0d cycles with the stream stopped, expected %0d",
+                       results_seen, latency, STOPPED_LATENCY));
     end
     if ((result_class & C_INTERVAL) != 0) begin
       if (interval_count == 0) interval_first = appear;
