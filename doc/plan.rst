@@ -279,3 +279,46 @@ The core half of the crossing answers a request that is pending when the core re
 In ``test_mode`` the APB domain is clocked from ``clk`` through the test clock mux.
 The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (``test_mode`` high, ``clk`` at 10 ns).
 ``scan_en`` is left free in ``shift`` so that capture paths between the two halves of the crossing are timed on one clock as well as the shift paths.
+
+Timing plan
+-----------
+
+The period is 888 ps at the SS corner, and 25 ps of setup uncertainty leaves 863 ps.
+The macros have a typical-only Liberty, which carries a 10% derate in every mode, so a table read takes about 240 ps and its address setup about 55 ps.
+That leaves the lane loop about 568 ps for the entry select, the restart mux and the wires, against about 320 ps of logic in LVT at SS.
+The loop stays inside its lane because the lane's logic sits in the channel beside its own table.
+
+The bank buses get a whole cycle from the bank output register to the lane's row buffer, over at most about 240 um.
+The bank arbiter's path from the lanes' request flops to the bank address pins is the longest control path, at about 12 cells before placement, so the dispatcher sits at the centre beside the banks.
+The root clock enable has the period less the root gate's insertion delay, because the enable register sits beside the gate.
+APB paths have 5 ns on either side of the crossing, and the crossing itself is bounded to one core period.
+
+Every macro input needs 50 ps of hold at every corner.
+Buffering all 1,536 bank write-data pins would cost about 2,000 cells and a tenth of the stream run's power, so the macros' clock pins are planned about 60 ps ahead of the flops instead.
+The flop-to-macro setup paths are short and pay for it.
+
+Port budgets count from the mean clock arrival at the registers: 355 ps into the stream, event and result inputs and 400 ps out of every output, against the neighbours' flops.
+Every output comes straight from a flop and every input goes to a flop or a short decode, so the ports need only a buffer and the wire to the edge.
+
+Power plan
+----------
+
+Over 95% of the flops sit behind a clock gate below the root gate: a gate a unit and a lane, and gates on each row buffer, bank output register, reorder buffer entry and register bank.
+An idle lane's table and any bank not being read or written see their chip enable low.
+Three testbench runs give activity for power on the routed netlist: ``workload`` (full stream rate and dense 64-byte matches in every group), ``idle`` (clock running, no traffic) and ``stream`` (full rate, no events).
+Standard-cell power of ``idle`` must stay within 15% of ``workload``, and ``stream`` within 40%.
+In ``idle`` the root gate is closed, so only the ungated skids, the synchronizers, the root enable register and the clock to the root gate toggle.
+In ``stream`` the writer, its skid, the bank write data and the crossbar's mark store are active, while the lanes and the queue are stopped.
+
+IR drop is judged at the ``workload`` power, with each 256x128 counted at 1.8 mW and the 256x64 at 1.2 mW, each times the highest enable rate that the run measures on any instance of that macro.
+The limit there is 2.4%, which is the 3% of the specification at 1.25 times that power, since static drop scales with current.
+
+Test plan
+---------
+
+Every flop is a scan flop on one of 8 chains between ``scan_in`` and ``scan_out``, balanced within 1% and stitched by placement.
+ASAP7's scan flop has only an inverted output, so a chain inverts once a flop.
+Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the APB domain runs on ``clk``.
+No chain ends on the first stage of a synchronizer.
+Logic that only feeds SRAM inputs (bank and queue addresses, enables and write data, and the table write path) is not observable through the macros in scan.
+Observe points for it are picked by slack at placement, as "Novel Test Point Insertion Mechanism Using Timing Aware Analysis to Target the Challenges in High Complex SOC Designs", Section 3 describes, and none sits on a lane loop.
