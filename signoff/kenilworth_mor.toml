@@ -45,3 +45,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout"
+
+# Power at the workload's steady window. The feed points are the M9 straps under each
+# bump of the 50 um checkerboard, as flow/scripts/power_sources.tcl writes them, and the
+# macro figures are 1.8 mW for each 256x128 and 1.2 mW for the 256x64 times the highest
+# enable rate that checks/power_ratio.py measured in the workload (1.0 and 0.019).
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+macro_mw.fakeram_256x128 = 1.8
+macro_mw.fakeram_256x64 = 0.023
+sources.VDD = [
+  ["M9", 31.160, 25.000],
+  ["M9", 20.360, 25.000],
+  ["M9", 74.360, 75.000],
+  ["M9", 128.360, 25.000],
+  ["M9", 117.560, 25.000],
+  ["M9", 182.360, 75.000],
+  ["M9", 171.560, 75.000],
+  ["M9", 225.560, 25.000],
+  ["M9", 279.560, 75.000],
+  ["M9", 268.760, 75.000],
+  ["M9", 322.760, 25.000],
+  ["M9", 376.760, 75.000],
+  ["M9", 430.760, 25.000],
+  ["M9", 419.960, 25.000],
+]
+sources.VSS = [
+  ["M9", 25.760, 75.000],
+  ["M9", 79.760, 25.000],
+  ["M9", 68.960, 25.000],
+  ["M9", 122.960, 75.000],
+  ["M9", 176.960, 25.000],
+  ["M9", 230.960, 75.000],
+  ["M9", 220.160, 75.000],
+  ["M9", 274.160, 25.000],
+  ["M9", 328.160, 75.000],
+  ["M9", 317.360, 75.000],
+  ["M9", 382.160, 25.000],
+  ["M9", 371.360, 25.000],
+  ["M9", 425.360, 75.000],
+]

@@ -1,0 +1,231 @@
+# Clock tree, macro clock taps and timing repair in the functional mode
+
+source flow/scripts/common.tcl
+source flow/scripts/clock_report.tcl
+source flow/scripts/figures.tcl
+load_stage stitch
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# The platform's clock wire is 51 ohm/um, and the tree runs on M4 to M7, mostly M5.
+set_wire_rc -clock -layer M5
+
+# root gate
+# The plan puts the root gate right under the clk pin, with its enable register beside it.
+set root_gate [$block findInst u_clock_reset.u_root_gate.u_cell]
+set root_enable [$block findInst {u_clock_reset.root_enable$_DFF_P_}]
+set clock_pin [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_x [expr {([$clock_pin xMin] + [$clock_pin xMax] - [[$root_gate getMaster] getWidth]) / 2}]
+set gate_y [expr {[$core yMax] - $row_height}]
+puts [format "cts: root gate from (%.2f, %.2f) to (%.2f, %.2f)" \
+  [to_um [lindex [$root_gate getLocation] 0]] [to_um [lindex [$root_gate getLocation] 1]] \
+  [to_um $gate_x] [to_um $gate_y]]
+$root_gate setLocation $gate_x $gate_y
+$root_enable setLocation [expr {$gate_x - [[$root_enable getMaster] getWidth]}] \
+  [expr {$gate_y - $row_height}]
+
+# clock gates
+# The RTL's gates are ICGx1 in RVT. Each one starts a subtree, and at x1 it drives the
+# first wire of that subtree slowly, 60 to 90 ps a level. The LVT x4 has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates to ICGx4_ASAP7_75t_L"
+
+# The ICG of the root gate cannot drive the long net to the centre of the tree itself, so
+# a strong buffer right beside it takes the net over.
+set gate_output [$root_gate findITerm GCLK]
+set clock_root [$gate_output getNet]
+$gate_output disconnect
+set gate_stub [odb::dbNet_create $block [$clock_root getName]_gate]
+$gate_output connect $gate_stub
+set root_driver [odb::dbInst_create $block \
+  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] [$clock_root getName]_driver]
+[$root_driver findITerm A] connect $gate_stub
+[$root_driver findITerm Y] connect $clock_root
+$root_driver setLocation [expr {$gate_x + [[$root_gate getMaster] getWidth]}] $gate_y
+$root_driver setPlacementStatus PLACED
+global_connect
+
+# scan enable tree
+# The functional SDC holds scan_en at 0, and repair_design leaves constant nets alone, so
+# we release it while the SE fanout is buffered.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+$root_gate setPlacementStatus FIRM
+$root_driver setPlacementStatus FIRM
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own. We take them off their clock
+# nets here and hang them on the register tree afterwards, at a tap ahead of the flops.
+set macro_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set macro_clock [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# tree
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr none \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# macro taps
+# Each macro goes on a net of its own clock's tree whose driver switches about 60 ps
+# before the mean of the registers, close to the macro. The early clock saves hold buffers
+# on the bank write data. A clock gate's own output is taken only right beside it, since
+# a gate driving a long wire is slow and its slew spreads.
+set macro_lead 60.0
+set registers [register_arrivals]
+set register_mean [mean [lmap time [dict values [dict get $registers clk slow]] {clock_ps $time}]]
+set target [expr {$register_mean - $macro_lead}]
+puts [format "cts: register mean %.1f ps at slow, macro target %.1f ps" $register_mean $target]
+
+proc tree_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# {net {arrival x y}} for every net of the tree below a macro's old clock net
+proc tap_candidates {net_name} {
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach net [tree_nets [[ord::get_db_block] findNet $net_name]] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk slow]} continue
+    dict set candidates $net [concat [clock_ps [dict get $arrivals clk slow]] \
+      [[$driver getInst] getLocation] [[[$driver getInst] getMaster] getName]]
+  }
+  return $candidates
+}
+
+proc choose_tap {iterm candidates target} {
+  set pin_box [$iterm getBBox]
+  set best ""
+  dict for {net candidate} $candidates {
+    lassign $candidate arrival x y master
+    set distance [to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+    if {[string match ICG* $master] && $distance > 15} continue
+    set score [expr {abs($arrival - $target) + $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
+    }
+  }
+  return $best
+}
+
+# The wire and the macro's pin add delay behind the tap, so a second pass aims each macro
+# earlier by what the first one missed.
+set aims [dict create]
+dict for {name net_name} $macro_clock {
+  dict set aims $name $target
+}
+foreach pass {1 2} {
+  dict for {name net_name} $macro_clock {
+    set iterm [[$block findInst $name] findITerm clk]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  estimate_parasitics -placement
+  set candidates [dict create]
+  foreach net_name [lsort -unique [dict values $macro_clock]] {
+    dict set candidates $net_name [tap_candidates $net_name]
+  }
+
+  set tap_log [open $report_dir/macro_taps.rpt w]
+  dict for {name net_name} $macro_clock {
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [choose_tap $iterm [dict get $candidates $net_name] [dict get $aims $name]] \
+      score net arrival distance
+    $iterm connect $net
+    puts $tap_log [format "%-40s %-28s -> %-36s driver at %6.1f ps, %5.1f um away" \
+      $name $net_name [$net getName] $arrival $distance]
+  }
+  close $tap_log
+  estimate_parasitics -placement
+
+  set arrivals [macro_arrivals]
+  dict for {name net_name} $macro_clock {
+    set pin_name [sta::get_full_name [sta::find_pin "$name/clk"]]
+    set miss [expr {max(-40.0, min(40.0, [clock_ps [dict get $arrivals clk slow $pin_name]] - $target))}]
+    dict set aims $name [expr {[dict get $aims $name] - $miss}]
+  }
+}
+puts [exec cat $report_dir/macro_taps.rpt]
+
+# port budgets
+# With the tree in place, the SDC's at_mean_arrival hands each port a reference register.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_report $report_dir/clock_cts.rpt
+
+# repair
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures
+report_checks -path_delay max -scenes slow -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_func_setup.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_func_hold.rpt
+clock_report $report_dir/clock_cts.rpt
+record_figures cts func
+
+save_stage cts
