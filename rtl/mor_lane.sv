@@ -1,5 +1,5 @@
 // A lane rescans the history backward through its group's reverse automaton, one nibble a cycle, out of its own table.
-// The loop runs from the table's read data through the entry select and the restart mux back to the address pins, and we prepare every select on it a cycle ahead except the accept bit.
+// The loop runs from the table's read data through the entry select to the address pins, and we prepare each register's next value from flops both ways, for a read that accepts and for one that does not, so the accept bit comes in only as the last pick.
 // Four row buffers hold the row being consumed, the next older row and the first two rows of the event in the slot, and their roles move by pointer, so the next scan starts in the cycle after the last one ends.
 // A late row or a full result register holds the lane on its last address, and the table reads that row again.
 
@@ -54,10 +54,15 @@ module mor_lane #(
   // Scan position
   logic        scan_active;
   logic        step_phase;
-  logic [3:0]  step_nibble;
-  logic [23:0] step_offset;
-  // The older row has a register of its own, so neither the request mux nor the offset needs a decrement.
+  logic [15:0] nibble_select;
+  logic [15:0] nibble_run;
+  logic [15:0] nibble_end;
+  logic        accepted;
+  logic [3:0]  step_byte;
+  // We keep only the next older row, and the result adds the one back to get the scan's own row.
   logic [19:0] older_row;
+  logic        restarted;
+  logic        rotated;
   logic [7:0]  last_address;
 
   // Prepared step conditions
@@ -131,35 +136,48 @@ module mor_lane #(
     end
   end
 
-  // Table loop
+  // Entry select
+  // The nibble is held one-hot and registered both ways, and last cycle's accept picks the copy, which costs nothing beside the table read and keeps sixteen flops off accept.
   logic [127:0] table_read_data;
-  logic [7:0]   entry;
   logic         accept;
-  logic         select_step;
-  logic         select_restart;
-  logic         table_enable;
-  logic         table_access;
-  logic [7:0]   held_address;
-  logic [7:0]   table_address;
+  logic [6:0]   next_state;
 
-  assign entry = table_read_data[8*step_nibble +: 8];
-  assign accept = accept_enable & entry[7];
-  assign select_step = plan_step & ~accept;
-  assign select_restart = accept ? end_restart : plan_restart;
+  assign nibble_select = accepted ? nibble_end : nibble_run;
+
+  always_comb begin
+    accept = 1'b0;
+    next_state = 7'd0;
+    for (int i = 0; i < 16; i++) begin
+      accept = accept | (nibble_select[i] & table_read_data[8*i+7]);
+      next_state = next_state | ({7{nibble_select[i]}} & table_read_data[8*i +: 7]);
+    end
+    accept = accept & accept_enable;
+  end
+
+  // Table address
+  logic       table_access;
+  logic       table_enable;
+  logic [7:0] restart_address;
+  logic [7:0] held_address;
+  logic [7:0] stay_address;
+  logic [7:0] end_address;
+  logic [7:0] run_address;
+  logic [7:0] table_address;
+
   assign table_access = table_write | table_read;
-  assign table_enable = (accept ? end_enable : plan_enable) | table_access;
+  assign restart_address = {slot_rule[6:0], 1'b0};
 
   // The configuration row enters through the held leg, ahead of the loop mux, so the loop keeps three inputs.
   assign held_address = table_access ? table_row : last_address;
 
-  always_comb begin
-    if (select_step)
-      table_address = {entry[6:0], ~step_phase};
-    else if (select_restart)
-      table_address = {slot_rule[6:0], 1'b0};
-    else
-      table_address = held_address;
-  end
+  // Address legs
+  assign end_address = end_restart ? restart_address : held_address;
+  assign stay_address = plan_restart ? restart_address : held_address;
+  assign run_address = plan_step ? {next_state, ~step_phase} : stay_address;
+
+  // Loop mux
+  assign table_address = accept ? end_address : run_address;
+  assign table_enable = accept ? (end_enable | table_access) : (plan_enable | table_access);
 
   mor_sram_256x128 u_table (
     .clk          (clk_lane),
@@ -170,48 +188,44 @@ module mor_lane #(
     .read_data    (table_read_data)
   );
 
-  // Outcome of this cycle
-  logic advance;
-  logic restart;
-  logic commit;
-  logic rotate;
+  // Terms that accept leaves alone
   logic row_start;
   logic slot_instant;
   logic immediate;
-  logic result_load;
 
-  assign row_start = step_offset[3:0] == 4'd0;
-  assign advance = select_step;
-  assign restart = select_restart;
-  assign commit = scan_active & ~result_valid & (accept | step_end);
-  assign rotate = advance & step_phase & row_start;
+  assign row_start = step_byte == 4'd0;
   assign slot_instant = slot_mismatch | (first_held & buffer_filled[first_buffer] & buffer_stale[first_buffer]);
   assign immediate = slot_valid & lane_enable & ~scan_active & slot_instant & (~result_valid | result_take);
-  assign result_load = commit | immediate;
 
   // Nibble candidates
-  logic [4:0] current_index;
-  logic [4:0] first_index;
-  logic [3:0] buffer_pick [4];
-  logic [3:0] current_pick;
-  logic [3:0] older_pick;
-  logic [3:0] first_pick;
+  // The byte below the current one sits at the same place in the row rotated by a byte, so both phases pick by byte alone and step_phase picks last.
+  logic [127:0] current_row;
+  logic [127:0] lower_row;
+  logic [127:0] first_row;
+  logic [15:0]  odd_select;
+  logic [15:0]  even_select;
+  logic [15:0]  current_select;
+  logic [15:0]  older_select;
+  logic [15:0]  first_select;
 
-  assign current_index = step_phase ? {step_offset[3:0] - 4'd1, 1'b0} : {step_offset[3:0], 1'b1};
-  assign first_index = {slot_end[3:0], 1'b0};
+  assign current_row = buffer_data[current_buffer];
+  assign lower_row = {current_row[119:0], current_row[127:120]};
+  assign first_row = buffer_data[first_buffer];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (scan_active & (current_buffer == 2'(i)))
-        buffer_pick[i] = buffer_data[i][4*current_index +: 4];
-      else
-        buffer_pick[i] = buffer_data[i][4*first_index +: 4];
-    end
-  end
+  assign odd_select = 16'd1 << current_row[8*step_byte+4 +: 4];
+  assign even_select = 16'd1 << lower_row[8*step_byte +: 4];
+  assign current_select = step_phase ? even_select : odd_select;
+  assign first_select = 16'd1 << first_row[8*slot_end[3:0] +: 4];
+  assign older_select = 16'd1 << buffer_data[older_buffer][123:120];
 
-  assign current_pick = buffer_pick[current_buffer];
-  assign first_pick = buffer_pick[first_buffer];
-  assign older_pick = buffer_data[older_buffer][123:120];
+  // Older row
+  // The older row follows a restart or a rotation a cycle late, from registered copies of both, which keeps accept off its twenty flops.
+  // Both leave phase 0, so neither comes again in that cycle and no commit can read the row, and requests take the corrected value.
+  logic [19:0] older_base;
+  logic [19:0] older_row_now;
+
+  assign older_base = restarted ? scan_end[23:4] : older_row;
+  assign older_row_now = (restarted | rotated) ? older_base - 20'd1 : older_row;
 
   // Row requests
   logic       need_older;
@@ -232,6 +246,7 @@ module mor_lane #(
   assign need_first = (slot_valid & ~slot_mismatch & ~first_held) | (slot_load & ~slot_event[0]);
   assign need_second = slot_valid & ~slot_mismatch & first_held & ~second_held & ~(buffer_filled[first_buffer] & (buffer_mark[first_buffer] | buffer_stale[first_buffer]));
 
+  // Free buffer
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       buffer_held[i] = (scan_active & (current_buffer == 2'(i))) | (older_held & (older_buffer == 2'(i))) | (first_held & (first_buffer == 2'(i))) | (second_held & (second_buffer == 2'(i)));
@@ -252,9 +267,10 @@ module mor_lane #(
 
   assign second_row = slot_end[23:4] - 20'd1;
 
+  // Request row
   always_comb begin
     if (need_older)
-      request_row_next = older_row;
+      request_row_next = older_row_now;
     else if (slot_load)
       request_row_next = slot_event[33:14];
     else if (need_first)
@@ -293,117 +309,144 @@ module mor_lane #(
   assign second_buffer_claimed = load_second ? free_buffer : second_buffer;
   assign second_held_claimed = second_held | load_second;
 
-  // Roles of the next cycle
-  logic [1:0] current_buffer_next;
-  logic [1:0] older_buffer_next;
-  logic       older_held_next;
-  logic       first_held_next;
-  logic       second_held_next;
-
-  always_comb begin
-    current_buffer_next = current_buffer;
-    older_buffer_next = older_buffer_claimed;
-    older_held_next = older_held_claimed;
-    first_held_next = first_held_claimed;
-    second_held_next = second_held_claimed;
-    if (restart) begin
-      current_buffer_next = first_buffer;
-      older_buffer_next = second_buffer_claimed;
-      older_held_next = second_held_claimed;
-      first_held_next = 1'b0;
-      second_held_next = 1'b0;
-    end else begin
-      if (commit) begin
-        older_held_next = 1'b0;
-      end else if (rotate) begin
-        current_buffer_next = older_buffer;
-        older_held_next = 1'b0;
-      end
-      if (immediate) begin
-        first_held_next = 1'b0;
-        second_held_next = 1'b0;
-      end
-    end
-  end
-
-  // Scan state of the next cycle
-  logic        scan_active_next;
-  logic        step_phase_next;
-  logic [3:0]  step_nibble_next;
-  logic [23:0] step_offset_next;
-  logic [19:0] older_row_next;
-  logic        slot_valid_next;
-  logic        result_valid_next;
-  logic        row_request_next;
-
-  assign scan_active_next = restart | (scan_active & ~commit);
-  assign slot_valid_next = slot_load | (slot_valid & ~restart & ~immediate);
-  assign result_valid_next = (result_valid & ~result_take) | result_load;
-  assign row_request_next = request_load | (row_request & ~row_grant);
-
-  always_comb begin
-    step_phase_next = step_phase;
-    step_nibble_next = step_nibble;
-    step_offset_next = step_offset;
-    older_row_next = older_row;
-    if (restart) begin
-      step_phase_next = 1'b0;
-      step_nibble_next = first_pick;
-      step_offset_next = slot_end;
-      older_row_next = second_row;
-    end else if (rotate) begin
-      step_phase_next = 1'b0;
-      step_nibble_next = older_pick;
-      step_offset_next = {older_row, 4'd15};
-      older_row_next = older_row - 20'd1;
-    end else if (advance) begin
-      step_phase_next = ~step_phase;
-      step_nibble_next = current_pick;
-      if (step_phase)
-        step_offset_next[3:0] = step_offset[3:0] - 4'd1;
-    end
-  end
-
-  // Conditions of the next step
+  // Conditions that accept leaves alone
   // A phase 1 step next cycle stays in its row with the same roles, so these terms need no rotation.
   // They read the roles held before this cycle's request, since a buffer claimed now cannot arrive by next cycle, and that keeps row_grant off their paths.
-  logic phase_one_next;
   logic older_filled_next;
   logic older_stale_next;
-  logic step_end_next;
-  logic step_ready_next;
-  logic restart_ready_next;
+  logic slot_ready_next;
 
-  assign phase_one_next = scan_active_next & step_phase_next;
   assign older_filled_next = older_held & buffer_arrived[older_buffer];
   assign older_stale_next = older_filled_next & buffer_stale_next[older_buffer];
-  assign step_end_next = phase_one_next & row_start & (buffer_mark[current_buffer] | older_stale_next);
-  assign step_ready_next = ~phase_one_next | ~row_start | older_filled_next;
-  assign restart_ready_next = slot_valid & ~restart & lane_enable & ~slot_mismatch & first_held & buffer_arrived[first_buffer] & ~buffer_stale_next[first_buffer];
+  assign slot_ready_next = slot_valid & lane_enable & ~slot_mismatch & first_held & buffer_arrived[first_buffer] & ~buffer_stale_next[first_buffer];
 
-  // Mux plan of the next cycle
-  logic plan_step_next;
-  logic plan_restart_next;
-  logic plan_enable_next;
-  logic end_restart_next;
-  logic end_enable_next;
+  // Both outcomes of this cycle
+  // Index 1 holds the outcome of a read that accepts and index 0 that of one that does not.
+  logic [1:0]       restart;
+  logic [1:0]       rotate;
+  logic [1:0]       result_load;
+  logic [1:0][1:0]  current_buffer_next;
+  logic [1:0][1:0]  older_buffer_next;
+  logic [1:0]       older_held_next;
+  logic [1:0]       first_held_next;
+  logic [1:0]       second_held_next;
+  logic [1:0]       scan_active_next;
+  logic [1:0]       slot_valid_next;
+  logic [1:0]       slot_free_next;
+  logic [1:0]       result_valid_next;
+  logic [1:0]       step_phase_next;
+  logic [1:0][15:0] nibble_select_next;
+  logic [1:0][3:0]  step_byte_next;
+  logic [1:0]       accept_enable_next;
+  logic [1:0]       step_end_next;
+  logic [1:0]       plan_step_next;
+  logic [1:0]       plan_restart_next;
+  logic [1:0]       plan_enable_next;
+  logic [1:0]       end_restart_next;
+  logic [1:0]       end_enable_next;
 
-  assign end_restart_next = restart_ready_next & ~result_valid_next;
-  assign end_enable_next = restart_ready_next | result_valid_next;
-  assign plan_step_next = scan_active_next & ~step_end_next & step_ready_next;
-  assign plan_restart_next = scan_active_next ? (step_end_next & end_restart_next) : restart_ready_next;
-  assign plan_enable_next = scan_active_next ? (~step_end_next | end_enable_next) : restart_ready_next;
+  for (genvar a = 0; a < 2; a++) begin : g_outcome
+    localparam logic ACCEPTED = 1'(a);
+
+    logic advance;
+    logic commit;
+    logic phase_one_next;
+    logic step_ready_next;
+    logic restart_ready_next;
+
+    assign restart[a] = ACCEPTED ? end_restart : plan_restart;
+    assign advance = plan_step & ~ACCEPTED;
+    assign rotate[a] = advance & step_phase & row_start;
+    assign commit = scan_active & ~result_valid & (ACCEPTED | step_end);
+    assign result_load[a] = commit | immediate;
+
+    // Roles
+    always_comb begin
+      current_buffer_next[a] = current_buffer;
+      older_buffer_next[a] = older_buffer_claimed;
+      older_held_next[a] = older_held_claimed;
+      first_held_next[a] = first_held_claimed;
+      second_held_next[a] = second_held_claimed;
+      if (restart[a]) begin
+        current_buffer_next[a] = first_buffer;
+        older_buffer_next[a] = second_buffer_claimed;
+        older_held_next[a] = second_held_claimed;
+        first_held_next[a] = 1'b0;
+        second_held_next[a] = 1'b0;
+      end else begin
+        if (commit) begin
+          older_held_next[a] = 1'b0;
+        end else if (rotate[a]) begin
+          current_buffer_next[a] = older_buffer;
+          older_held_next[a] = 1'b0;
+        end
+        if (immediate) begin
+          first_held_next[a] = 1'b0;
+          second_held_next[a] = 1'b0;
+        end
+      end
+    end
+
+    // Scan state
+    assign scan_active_next[a] = restart[a] | (scan_active & ~commit);
+    assign slot_valid_next[a] = slot_load | (slot_valid & ~restart[a] & ~immediate);
+    assign slot_free_next[a] = ~slot_valid_next[a] & lane_enable;
+    assign result_valid_next[a] = (result_valid & ~result_take) | result_load[a];
+
+    always_comb begin
+      step_phase_next[a] = step_phase;
+      nibble_select_next[a] = nibble_select;
+      step_byte_next[a] = step_byte;
+      if (restart[a]) begin
+        step_phase_next[a] = 1'b0;
+        nibble_select_next[a] = first_select;
+        step_byte_next[a] = slot_end[3:0];
+      end else if (rotate[a]) begin
+        step_phase_next[a] = 1'b0;
+        nibble_select_next[a] = older_select;
+        step_byte_next[a] = 4'd15;
+      end else if (advance) begin
+        step_phase_next[a] = ~step_phase;
+        nibble_select_next[a] = current_select;
+        if (step_phase)
+          step_byte_next[a] = step_byte - 4'd1;
+      end
+    end
+
+    // Next step
+    assign phase_one_next = scan_active_next[a] & step_phase_next[a];
+    assign accept_enable_next[a] = phase_one_next;
+    assign step_end_next[a] = phase_one_next & row_start & (buffer_mark[current_buffer] | older_stale_next);
+    assign step_ready_next = ~phase_one_next | ~row_start | older_filled_next;
+    assign restart_ready_next = slot_ready_next & ~restart[a];
+
+    // Mux plan
+    assign end_restart_next[a] = restart_ready_next & ~result_valid_next[a];
+    assign end_enable_next[a] = restart_ready_next | result_valid_next[a];
+    assign plan_step_next[a] = scan_active_next[a] & ~step_end_next[a] & step_ready_next;
+    assign plan_restart_next[a] = scan_active_next[a] ? (step_end_next[a] & end_restart_next[a]) : restart_ready_next;
+    assign plan_enable_next[a] = scan_active_next[a] ? (~step_end_next[a] | end_enable_next[a]) : restart_ready_next;
+  end
 
   // Lane status
+  // A running scan keeps the lane busy whichever way its read goes, as it either carries on or fills the result register, so the busy flag takes the outcome without accept.
+  // A wanted request counts as work even before it is loaded, which keeps the free buffer search off this path.
   logic lane_work_next;
 
-  // A wanted request counts as work even before it is loaded, which keeps the free buffer search off this path.
-  assign lane_work_next = scan_active_next | slot_valid_next | result_valid_next | (row_request & ~row_grant) | need_older | need_first | need_second | (|(buffer_waiting & ~response_to));
+  assign lane_work_next = scan_active_next[0] | slot_valid_next[0] | result_valid_next[0] | (row_request & ~row_grant) | need_older | need_first | need_second | (|(buffer_waiting & ~response_to));
+
+  // Request flag
+  logic row_request_next;
+
+  assign row_request_next = request_load | (row_request & ~row_grant);
 
   // Control registers
   always_ff @(posedge clk_lane) begin
     if (core_reset) begin
       scan_active <= 1'b0;
+      accepted <= 1'b0;
+      restarted <= 1'b0;
+      rotated <= 1'b0;
       step_end <= 1'b0;
       accept_enable <= 1'b0;
       plan_step <= 1'b0;
@@ -423,38 +466,44 @@ module mor_lane #(
       lane_busy <= 1'b0;
       lane_idle <= 1'b1;
     end else begin
-      scan_active <= scan_active_next;
-      step_end <= step_end_next;
-      accept_enable <= phase_one_next;
-      plan_step <= plan_step_next;
-      plan_restart <= plan_restart_next;
-      plan_enable <= plan_enable_next;
-      end_restart <= end_restart_next;
-      end_enable <= end_enable_next;
-      slot_valid <= slot_valid_next;
-      result_valid <= result_valid_next;
+      scan_active <= scan_active_next[accept];
+      accepted <= accept;
+      restarted <= restart[accept];
+      rotated <= rotate[accept];
+      step_end <= step_end_next[accept];
+      accept_enable <= accept_enable_next[accept];
+      plan_step <= plan_step_next[accept];
+      plan_restart <= plan_restart_next[accept];
+      plan_enable <= plan_enable_next[accept];
+      // The end legs count only if the next read accepts too, which after an accept means a held lane, and a held lane plans them as a read without accept would.
+      end_restart <= end_restart_next[0];
+      end_enable <= end_enable_next[0];
+      slot_valid <= slot_valid_next[accept];
+      result_valid <= result_valid_next[accept];
       row_request <= row_request_next;
       buffer_waiting <= buffer_waiting_next;
       buffer_filled <= buffer_filled_next;
-      older_held <= older_held_next;
-      first_held <= first_held_next;
-      second_held <= second_held_next;
+      older_held <= older_held_next[accept];
+      first_held <= first_held_next[accept];
+      second_held <= second_held_next[accept];
       table_capture <= table_read;
       lane_busy <= lane_work_next | table_read;
       lane_idle <= ~lane_work_next;
     end
   end
 
+  // Scan registers
   always_ff @(posedge clk_lane) begin
-    step_phase <= step_phase_next;
-    step_nibble <= step_nibble_next;
-    step_offset <= step_offset_next;
-    older_row <= older_row_next;
+    step_phase <= step_phase_next[accept];
+    nibble_run <= nibble_select_next[0];
+    nibble_end <= nibble_select_next[1];
+    step_byte <= step_byte_next[accept];
+    older_row <= older_row_now;
     last_address <= table_address;
     buffer_stale <= buffer_stale_next;
     buffer_mark <= buffer_mark_next;
-    current_buffer <= current_buffer_next;
-    older_buffer <= older_buffer_next;
+    current_buffer <= current_buffer_next[accept];
+    older_buffer <= older_buffer_next[accept];
     if (load_first)
       first_buffer <= free_buffer;
     if (load_second)
@@ -468,7 +517,7 @@ module mor_lane #(
     if (core_reset)
       slot_free <= 1'b0;
     else
-      slot_free <= ~slot_valid_next & lane_enable;
+      slot_free <= slot_free_next[accept];
   end
 
   // Row buffer data
@@ -512,7 +561,7 @@ module mor_lane #(
 
   mor_clock_gate u_scan_gate (
     .clk         (clk_root),
-    .enable      (restart),
+    .enable      (restart[accept]),
     .test_enable (gate_open),
     .gated_clk   (clk_scan)
   );
@@ -528,19 +577,22 @@ module mor_lane #(
 
   mor_clock_gate u_result_gate (
     .clk         (clk_root),
-    .enable      (result_load),
+    .enable      (result_load[accept]),
     .test_enable (gate_open),
     .gated_clk   (clk_result)
   );
 
+  // A load during a scan is always a commit and one without is always an immediate result, so scan_active picks the source.
+  // Accept implies a running scan, which lets the flag take ~accept on its own.
   always_ff @(posedge clk_result) begin
-    if (commit) begin
-      result_data <= {scan_rule, step_offset, scan_end, ~accept};
+    if (scan_active) begin
+      result_data[63:1] <= {scan_rule, older_row + 20'd1, step_byte, scan_end};
       result_number <= scan_number;
     end else begin
-      result_data <= {slot_rule, slot_end, slot_end, 1'b1};
+      result_data[63:1] <= {slot_rule, slot_end, slot_end};
       result_number <= slot_number;
     end
+    result_data[0] <= ~accept;
   end
 
   // Request register
