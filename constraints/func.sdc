@@ -59,10 +59,8 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # resets
-set_input_delay {*}$core -max 355 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 355 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+# The resets carry no input delay. An input delay would count from the mean clock arrival at
+# the registers once the tree is built, which an asynchronous pin does not have.
 # rst_n and presetn are asynchronous and each enters a two-flop synchronizer, so their paths
 # are bounded to one core period rather than timed to a clock edge.
 set_max_delay -ignore_clock_latency 888 -from [get_ports {rst_n presetn}]

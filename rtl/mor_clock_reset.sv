@@ -46,10 +46,12 @@ module mor_clock_reset (
     root_enable <= root_wake | core_reset;
   end
 
+  // Only scan_en reaches the root gate's test pin. Reset opens the gate through root_enable
+  // a cycle later, which keeps the core reset tree off the enable timing at the clock root.
   mor_clock_gate u_root_gate (
     .clk         (clk),
     .enable      (root_enable),
-    .test_enable (gate_open),
+    .test_enable (scan_en),
     .gated_clk   (clk_root)
   );
 

@@ -4,7 +4,7 @@ include = "signoff/kenilworth_mor.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
 

@@ -15,7 +15,6 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-pin_access
 tee -file $report_dir/global_route.txt {
   global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 }

@@ -61,9 +61,8 @@ set flop_count [dict size $flops]
 puts "stitch: $flop_count scan flops"
 
 # APB domain
-# In test mode the APB flops shift on clk through the test clock mux, later than the core
-# flops beside them. We keep them together at the head of chain 0, so the domain is entered
-# from scan_in and left only once, towards a core flop that captures early.
+# In test mode the APB flops shift on clk through the test clock mux. We keep them together
+# near the head of chain 0, so the chain enters and leaves the domain once each.
 set apb_sync [$block findInst {u_clock_reset.u_apb_sync.stage1$_DFF_P_}]
 if {$apb_sync eq "NULL"} {
   error "stitch: no APB reset synchronizer"
@@ -134,8 +133,8 @@ proc by_gate {units flops} {
 }
 
 # chains
-# The APB group leads, then the core flops from west to east, cut into equal counts. Each
-# chain is then one vertical slice, walked gate by gate.
+# The APB group goes into chain 0, then the core flops from west to east, cut into equal
+# counts. Each chain is then one vertical slice, walked gate by gate.
 set sequence [concat $apb_units [lsort -real -index 0 $core_units]]
 set chains {}
 set current {}
@@ -163,8 +162,14 @@ foreach units $chains {
       lappend body $unit
     }
   }
+  # A core flop takes the chain from scan_in. The port's input delay counts from the core
+  # clock's mean arrival, which a max-delay bound into the APB domain does not forgive.
+  set body [by_gate $body $flops]
+  if {[llength $head]} {
+    set body [linsert [lrange $body 1 end] 0 [lindex $body 0] {*}[snake $head]]
+  }
   set order {}
-  foreach unit [concat [snake $head] [by_gate $body $flops]] {
+  foreach unit $body {
     lappend order {*}[lindex $unit 2]
   }
   lappend orders $order
@@ -280,7 +285,7 @@ foreach order $orders {
 }
 puts $report [format "longest %d, shortest %d, flop-to-flop wire %.0f um" \
   $longest $shortest $total_wire]
-puts $report "Every stage inverts (SDFH has QN only). Chain 0 shifts the APB group first."
+puts $report "Every stage inverts (SDFH has QN only). Chain 0 shifts the APB group second."
 close $report
 close $listing
 puts [exec cat $report_dir/scan_chains.rpt]

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row a run that decided something, newest last.
+Setup WNS and TNS are at the SS corner in mode ``func``, hold at the FF corner, with ideal clocks before the clock tree.
+Overflow is the global router's estimate, and area is the standard-cell area of the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - 6086050
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,630
+     - ``r01_trial_synthesis.rst``
+   * - R02a
+     - 6086050, flow of cd4349d
+     - placement
+     - -1,270
+     - -289,025
+     - -8.7
+     - 
+     - 
+     - 
+     - ``r02_first_placement.rst``
+   * - R02b
+     - cd4349d
+     - placement
+     - -86
+     - -2,529
+     - -10.0
+     - 0
+     - 
+     - 8,812
+     - ``r02_first_placement.rst``
