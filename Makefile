@@ -137,6 +137,12 @@ netlist-check: $(FLOW_DIR)/synth.v
 power-check: $(FINAL_DIR)/final.odb
 	$(PYTHON) checks/power_ratio.py --threads $(THREADS)
 
+# Everything from a clean checkout to GDS, then the whole sign-off run and our own checks
+signoff: back-end
+	$(SIGNOFF) --out build/signoff/full; status=$$?; \
+	  THREADS=$(THREADS) checks/own_checks.sh; own=$$?; \
+	  test $$status -eq 0 -a $$own -eq 0
+
 # The CI run: function checks beside the flow through placement, then the placed checks
 ci:
 	THREADS=$(THREADS) checks/ci.sh

@@ -280,6 +280,70 @@ In ``test_mode`` the APB domain is clocked from ``clk`` through the test clock m
 The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (``test_mode`` high, ``clk`` at 10 ns).
 ``scan_en`` is left free in ``shift`` so that capture paths between the two halves of the crossing are timed on one clock as well as the shift paths.
 
+Floorplan
+---------
+
+The outline is 4:1 with its long edges north and south, sized so that the cells and macros fill 52% of the core.
+At the first synthesis the standard cells took 7,576 um2 and the macros 17,556 um2 (twelve of 16.72 by 84 um and one of 16.72 by 42 um), so the core needs 48,331 um2.
+That gives a core of 439.83 by 109.89 um, which leaves a band of 25.9 um of rows above the 84 um macros.
+The die adds 2.16 um on every side.
+
+All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
+A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
+From west to east the row holds a strip for the APB slave and the configuration, lanes 0 and 1, lanes 2 and 3, banks 0 and 1, the queue, the centre channel, banks 2 and 3, lanes 4 and 5, and lanes 6 and 7.
+The free width is shared out between the strips, the pin channels and the centre channel in the proportions 14, 25 and 14, which gives pin channels of 27.6 um and a centre channel of 15.4 um.
+Where two macros stand back to back, the 2.16 um gap between them is a hard placement blockage, and rows stop 1.08 um short of every macro.
+
+The stream, event, clock and reset pins are on the north edge, with ``clk`` and ``rst_n`` at its middle above the root clock gate.
+The result pins leave through the centre channel, the only place where the south edge is not covered by a macro.
+APB and test pins are on the west edge.
+The writer, queue, dispatcher and crossbar sit in the centre channel and the band above it.
+
+Lane logic is not fenced.
+The placer draws each lane's row buffers toward the bank buses at the centre, so the flops of the outer lanes sit 100 to 250 um from their tables (run R02).
+The loop itself is short in logic since the lane restructure, and timing repair after the clock tree closed it on the placement of R02.
+OpenROAD's global placer did not converge with lane-pair regions (overflow stayed near 0.65 after 1,500 iterations, with rectangular and with two-box regions alike), so the regions are not part of the flow.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width and pitch (um)
+   * - M1, M2
+     - follow-pins
+     - 0.018, 0.54
+   * - M5
+     - vertical straps
+     - 0.12, 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4
+   * - M7
+     - vertical straps
+     - 0.544, 10.8
+   * - M8
+     - horizontal straps
+     - 1.6, 21.6
+   * - M9
+     - vertical straps and the block's supply pins
+     - 1.6, 10.8
+
+Each macro has its own grid of M5 over its M4 supply pins and M6 at 10.8 um, joined to M7.
+Over the macros only that M6 is used, which leaves about 94% of the M6 tracks to the bank buses.
+The bumps stand on a 50 um grid, alternating VDD and VSS, and sign-off feeds the grid at the M9 straps under each bump.
+
+Clock tree
+~~~~~~~~~~
+
+The root gate is placed under the ``clk`` pin, with its enable register beside it.
+The tree is built by OpenROAD's tree builder below the root gate, with the clock gates upsized so that they drive their own leaves.
+The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
+In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
+
 Timing plan
 -----------
 
