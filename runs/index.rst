@@ -48,3 +48,33 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 8,812
      - ``r02_first_placement.rst``
+   * - R03
+     - cd4349d
+     - global placement (trials)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r03_lane_regions.rst``
+   * - R04
+     - between cd4349d and 1ec4c82
+     - clock tree
+     - -109.9
+     - -240
+     - +6.1
+     - 
+     - 
+     - 9,624
+     - ``r04_first_clock_tree.rst``
+   * - R05
+     - 1ea53ac
+     - placement
+     - -35.8
+     - -512
+     - -10.3
+     - 0
+     - 
+     - 9,003
+     - ``r05_placement.rst``
