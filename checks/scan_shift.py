@@ -191,16 +191,15 @@ def finish_trace(args, result):
 def report(args):
     result = json.load(open(args.trace))
     shifted = {}
-    verdict = None
+    finished = False
     for line in open(args.log, errors="replace"):
         match = re.match(r"chain (\d+) length (\d+) inversions (\d+) bits (\d+) wrong (\d+) unknown (\d+)", line)
         if match:
             shifted[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
-        if line.startswith("SHIFT DONE"):
-            verdict = line.split()[2:]
+        finished = finished or line.startswith("SHIFT DONE")
 
     failures = list(result["problems"])
-    if verdict is None:
+    if not finished:
         failures.append("simulation did not finish")
     print(f"{'chain':<6}{'length':>7}{'inversions':>11}{'bits':>7}{'wrong':>7}{'unknown':>8}  result")
     for entry in result["chains"]:

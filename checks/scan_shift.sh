@@ -8,7 +8,7 @@ chain_list=${3-build/flow/reports/scan_chains.txt}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 sim_limit=${SCAN_TIME_LIMIT:-3600}
 mkdir -p "$out"
-rm -f "$out/trace.json" "$out/plusargs" "$out/shift.vvp" "$out/build.log" "$out/run.log"
+rm -f "$out/trace.json" "$out/plusargs" "$out/shift.vvp" "$out/build.log" "$out/run.log" "$out/summary.txt"
 
 fail() {
   echo "SCAN FAIL $*"
@@ -32,14 +32,18 @@ esac
 
 # cell models
 # The kit has Verilog for RVT only, so LVT and SLVT copies are renamed from it here. Every
-# flop and latch output also gets 50 ps, because the clock gates and test mux put their
-# clocks a few delta cycles behind clk and a flop on clk would race into the next stage.
+# flop and latch output also gets 50 ps. Without it the zero-delay clock tree, gates and test
+# mux leave some flops a few delta cycles behind their chain neighbours, and a netlist after
+# clock tree synthesis shifts wrong bits.
+# The timing-check gates of the sequential cells only feed specify blocks, which Icarus
+# ignores, so we drop them and save about a third of the shift time.
 models=""
 for file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells/empty.v"; do
   base=$(basename "$file" .v)
   for flavour in R L SL; do
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
         -e 's/^\(\s*\)buf (\(QN\?\), int_fwire_\(IQN\?\));/\1buf #0.05 (\2, int_fwire_\3);/' \
+        -e '/\/\/ Additional timing gates/,/^\s*specify/{/^\s*specify/!d}' \
         "$file" > "$out/${base}_$flavour.v"
     models="$models $out/${base}_$flavour.v"
   done
@@ -64,5 +68,8 @@ grep -v '^chain [0-9]* length' "$out/run.log" | grep '^chain' | head -24
 echo "build $((built - start)) s, shift $((done_at - built)) s"
 [ $status -eq 0 ] || { tail -5 "$out/run.log"; fail "simulation exit $status"; }
 
-python3 checks/scan_shift.py report "$out/trace.json" "$out/run.log" | tee "$out/summary.txt"
-grep -q '^SCAN PASS$' "$out/summary.txt"
+python3 checks/scan_shift.py report "$out/trace.json" "$out/run.log" > "$out/summary.txt" 2>&1
+cat "$out/summary.txt"
+grep -q '^SCAN PASS$' "$out/summary.txt" && exit 0
+grep -q '^SCAN FAIL' "$out/summary.txt" || echo "SCAN FAIL report"
+exit 1

@@ -115,7 +115,7 @@ module scan_shift_tb;
           expected = pattern[index][chain] ^ inversions[chain][0];
           actual = scan_out[chain];
           checked[chain] = checked[chain] + 1;
-          if (actual === 1'bx || actual === 1'bz) begin
+          if ($isunknown(actual)) begin
             if (unknown[chain] < 3)
               $display("chain %0d cycle %0d bit %0d unknown", chain, cycle, index);
             unknown[chain] = unknown[chain] + 1;
