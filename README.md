@@ -12,27 +12,31 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 ## State
 
 **The design is not signed off.**
-The RTL passes its testbench, coverage and mutation checks, and the flow runs through placement.
-The back-end stages (scan stitching, clock tree, routing, GDS and views) are written and are being brought up, and no full sign-off run has finished yet.
-Every open item is listed in `signoff/pending`.
+The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
+At commit 1ea53ac the back end ran through scan stitching, the clock tree and global routing, and detailed routing, the GDS and a whole sign-off run have not finished yet.
+Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | placed (ideal clocks) WNS -86 ps, 70 endpoints | R02, flow of cd4349d |
-| Hold at FF | >= 0 | placed -10 ps (before the clock tree) | R02 |
-| Cells | about 48,000 (estimate) | 56,086 after synthesis, LANES = 8 | R01, 6086050 |
-| Outline | 4:1 from 52% utilization | core 439.83 x 109.89 um, 52.0% | R02, cd4349d |
-| Signal layers | M1 to M7, M8 and M9 power | set in the flow; not routed yet | |
-| SLVT cells | <= 25% | 13.5% after synthesis, 12.6% placed | R01, R02 |
+| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -35.8 ps placed with ideal clocks (23 endpoints); -15.7 ps after the clock tree (one clock-gate enable) | R05, R06 at 1ea53ac |
+| Hold at FF | >= 0 | +8.6 ps func and +10.0 ps shift after the clock tree | R06 at 1ea53ac |
+| Cells | about 48,000 (estimate) | 57,540 after synthesis with LANES = 8 | R05 at 1ea53ac |
+| Outline | 4:1 from 52% utilization | core 441.67 x 110.16 um, 52.0% with macros | R05 at 1ea53ac |
+| Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 with no overflow | R06 at 1ea53ac |
+| SLVT cells | <= 25% | 17.0% after synthesis, 10.2% placed | R05 at 1ea53ac |
 | Static IR drop at workload power | <= 2.4% | not measured | |
-| Idle standard-cell power | <= 15% of workload | 1.8% (placed netlist, estimated parasitics) | R04, 1a910db |
-| Stream standard-cell power | <= 40% of workload | 22.1% (placed netlist, estimated parasitics) | R04, 1a910db |
-| Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | R01 |
-| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload`, f3b2ea6 |
-| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic`, f3b2ea6 |
-| Testbench, coverage, mutants | pass | pass: 12 runs; 28 of 30 and 19 of 20 mutants | signoff `--only` runs, 1ec4c82 |
+| Idle standard-cell power | <= 15% of workload | 1.8% (placed netlist, estimated parasitics) | power check at 1a910db |
+| Stream standard-cell power | <= 40% of workload | 22.1% (placed netlist, estimated parasitics) | power check at 1a910db |
+| Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | netlist check at 1ea53ac |
+| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` at 1ea53ac |
+| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` at 1ea53ac |
+| Testbench, coverage, mutants | pass | pass: 12 runs, 28 of 30 and 19 of 20 mutants caught | `signoff --only` at 1ea53ac |
+| Scan chains | 8, balanced within 1% | 1,514 to 1,515 flops, shift check passes | scan check at 1ea53ac |
+
+The power figures rest on the fakeram Liberty, which is a typical view only, and on parasitics estimated from placement, so they are estimates.
+The CI run (`make ci`) took about 30 minutes on 4 threads beside other work, against an aim of 20.
 
 ## Tools
 
