@@ -3,7 +3,8 @@
 Kenilworth-MOR is built as one flat ASAP7 block. Synthesis runs in ORFS with our own
 settings (`flow/config.mk`), and the physical stages after it are our own OpenROAD scripts
 in `flow/scripts`, each reading the previous stage's database and writing its own under
-`build/flow`. The flow currently ends after detailed placement.
+`build/flow`. The front end ends at detailed placement (`make place`), and `flow/back_end.mk`
+carries on from there to the final database, GDS and views (`make back-end`).
 
 ## Running
 
