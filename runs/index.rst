@@ -78,3 +78,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 9,003
      - ``r05_placement.rst``
+   * - R06
+     - 1ea53ac
+     - global route and its repair
+     - -15.7 after the tree
+     - 
+     - +8.6 after the tree
+     - 0
+     - 
+     - 
+     - ``r06_clock_tree_and_global_route.rst``

@@ -38,6 +38,15 @@ Every open item is listed in `signoff/pending`, and the run records in `runs/` g
 The power figures rest on the fakeram Liberty, which is a typical view only, and on parasitics estimated from placement, so they are estimates.
 The CI run (`make ci`) took about 30 minutes on 4 threads beside other work, against an aim of 20.
 
+## Open items
+
+- Detailed routing, the GDS, the hand-off views and a whole `signoff` run (`make signoff`) have not finished at this commit.
+- After global routing the setup repair left misses on the bank-bus paths into the outer lanes' row buffers (R06).
+- Register skew after the tree is 157 ps at SS, far above the 30 ps that sign-off allows between registers on port paths.
+- The observe points for logic that feeds only SRAM inputs are not in the RTL yet, so the RTL is not frozen.
+- Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
+- The power ratios and macro enable rates come from the placed netlist, not the routed one.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only its `SIGNOFF PASS` counts as signed off.
