@@ -80,10 +80,10 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - ``r05_placement.rst``
    * - R06
      - 1ea53ac
-     - global route and its repair
-     - -15.7 after the tree
-     - 
-     - +8.6 after the tree
+     - global route and its repair (stopped in hold repair)
+     - -21.4
+     - -12,556
+     - -70.2
      - 0
      - 
      - 

@@ -36,6 +36,18 @@ Hold was +8.6 ps in ``func`` and +10.0 ps in ``shift`` at FF.
 
 Global routing on M2 to M7, with M2 derated by half and M3 by 35%, needed 8 extra iterations and then had no overflow in any layer (22.5% usage, 883 mm of wire).
 
-The repair that follows global routing met many more misses than the placement estimate had shown (WNS -127 ps, TNS -24 ns, 924 endpoints at its start), mostly on the bank bus paths into the row buffers of the outer lanes, whose buffers the placer set near the centre while their select logic stayed by the table.
-After 1,060 iterations it stood at -51.9 ps and -14.7 ns.
-What this run reached in the time left is given in the run table.
+With global-route parasitics the timing was far worse than the placement estimate had shown.
+The stage's own figures before and after its repair::
+
+   grt_unrepaired func  setup WNS  -277.5 TNS   -67862.3 (940)  hold WNS   -84.3 TNS -16324.4 (674)
+   [INFO RSZ-0094] Found 924 endpoints with setup violations.
+       final |      20 |     658 |      195 |     13 |    71 |    +0.1% |  -21.417 |   -12556.2 | ...
+   [INFO RSZ-0046] Found 1442 endpoints with hold violations.
+
+Setup repair brought the worst slack to -21.4 ps, on the result stage's busy flag and the bank-bus paths into the row buffers of the outer lanes, whose buffers the placer set near the centre while their select logic stayed by the table.
+Hold repair then did not converge: after 1,210 iterations the worst hold slack stayed at -70.2 ps on a scan input of a lane-6 row buffer, and the hold TNS stood at -5.6 ns from iteration 660 on, while buffers kept being added.
+We stopped the run there, before detailed routing, so this commit has no routed database.
+
+A separate look at the database after the clock tree, in ``func`` at FF with placement parasitics, found 553 hold endpoints below zero, 50 of them scan inputs and the rest ordinary data and macro pins (lane table write enables at -76 ps, dispatcher flops at -61 ps).
+That analysis did not set the clock-wire resistance that the tree stage uses, so its figures are only a pointer.
+The spread of the gated branches of the tree (92 ps of skew at FF, 157 ps at SS) is the common cause, and the next step is a tree that balances the gated branches and the ports, before any more hold buffers.

@@ -13,15 +13,15 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 
 **The design is not signed off.**
 The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
-At commit 1ea53ac the back end ran through scan stitching, the clock tree and global routing, and detailed routing, the GDS and a whole sign-off run have not finished yet.
+At commit 1ea53ac the back end ran through scan stitching, the clock tree and global routing. Hold repair after global routing did not converge, so that run was stopped before detailed routing, and there is no routed database, GDS or whole sign-off run yet.
 Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -35.8 ps placed with ideal clocks (23 endpoints); -15.7 ps after the clock tree (one clock-gate enable) | R05, R06 at 1ea53ac |
-| Hold at FF | >= 0 | +8.6 ps func and +10.0 ps shift after the clock tree | R06 at 1ea53ac |
+| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -35.8 ps placed with ideal clocks (23 endpoints); -15.7 ps after the clock tree; -21.4 ps after global route and repair | R05, R06 at 1ea53ac |
+| Hold at FF | >= 0 | +8.6 ps func and +10.0 ps shift after the clock tree; -70.2 ps after global route, repair not converging | R06 at 1ea53ac |
 | Cells | about 48,000 (estimate) | 57,540 after synthesis with LANES = 8 | R05 at 1ea53ac |
 | Outline | 4:1 from 52% utilization | core 441.67 x 110.16 um, 52.0% with macros | R05 at 1ea53ac |
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 with no overflow | R06 at 1ea53ac |
@@ -41,7 +41,7 @@ The CI run (`make ci`) took about 30 minutes on 4 threads beside other work, aga
 ## Open items
 
 - Detailed routing, the GDS, the hand-off views and a whole `signoff` run (`make signoff`) have not finished at this commit.
-- After global routing the setup repair left misses on the bank-bus paths into the outer lanes' row buffers (R06).
+- After global routing, setup repair left -21.4 ps and hold repair stalled at -70.2 ps (R06). The tree's spread over gated branches (157 ps at SS, 92 ps at FF) is the main cause.
 - Register skew after the tree is 157 ps at SS, far above the 30 ps that sign-off allows between registers on port paths.
 - The observe points for logic that feeds only SRAM inputs are not in the RTL yet, so the RTL is not frozen.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
