@@ -3,7 +3,7 @@
 Kenilworth-MOR is the match-offset resolver of one 100G port of an intrusion-prevention processor.
 A forward multi-pattern automaton upstream reports where each match ends, and this block finds where it starts: it keeps the last 16 KB of the byte stream in four SRAM banks, queues the match events of each rule group, and rescans the bytes backward, one nibble a cycle, through the group's reverse automaton in one of eight lanes.
 Results leave in the order in which their events were accepted.
-It is one flat ASAP7 block at 1.125 GHz with 13 SRAM macros and about 56,000 standard cells.
+It is one flat ASAP7 block at 1.125 GHz with 13 SRAM macros and about 57,500 standard cells after synthesis.
 
 ![Placed layout](runs/layout.png)
 
@@ -27,8 +27,8 @@ Every open item is listed in `signoff/pending`, and the run records in `runs/` g
 | Signal layers | M1 to M7, M8 and M9 power | global route on M2 to M7 with no overflow | R06 at 1ea53ac |
 | SLVT cells | <= 25% | 17.0% after synthesis, 10.2% placed | R05 at 1ea53ac |
 | Static IR drop at workload power | <= 2.4% | not measured | |
-| Idle standard-cell power | <= 15% of workload | 1.8% (placed netlist, estimated parasitics) | power check at 1a910db |
-| Stream standard-cell power | <= 40% of workload | 22.1% (placed netlist, estimated parasitics) | power check at 1a910db |
+| Idle standard-cell power | <= 15% of workload | 1.8% (placed netlist, estimated parasitics) | power check of 1a910db on the placement of 6086050 |
+| Stream standard-cell power | <= 40% of workload | 22.1% (placed netlist, estimated parasitics) | power check of 1a910db on the placement of 6086050 |
 | Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | netlist check at 1ea53ac |
 | Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` at 1ea53ac |
 | Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` at 1ea53ac |
