@@ -17,7 +17,7 @@ The second group (R2) came from a later reading of the plan, and each of its cas
    * - DR-1
      - A lane parks a result and closes its clock gate, and then ``rst_n`` is pulsed alone. The synchronous reset never reaches the gated flops, so the stale result and number survive and results stop.
      - high
-     - The synchronized core reset drives every clock gate's test enable, as ``scan_en`` does.
+     - The synchronized core reset drives the test enable of every clock gate below the root, as ``scan_en`` does, and opens the root gate through its enable register.
      - Bench run ``reset``; four-state reset check
    * - DR-2
      - After reset, with no traffic, a table write never completes because the core half of the crossing sits behind the closed root gate.

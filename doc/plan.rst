@@ -269,7 +269,9 @@ The root clock gate sits beside the ``clk`` pin at the middle of the north edge.
 The input skids, the root-enable register, the reset synchronizer and the core half of the APB crossing stay outside it.
 The root enable is registered next to the gate from the units' ``*_busy`` flags, the occupancy of the skids and a synchronized APB request, so the gate opens in the cycle after a beat or event lands in its skid.
 Each unit, each lane and each row buffer, bank output register and register bank has its own gate under the root.
-Every gate's test enable is ``scan_en`` or the synchronized core reset, so a reset reaches every flop (DR-1).
+The test enable of every gate below the root is ``scan_en`` or the synchronized core reset, so a reset reaches every flop (DR-1).
+The root gate takes only ``scan_en`` on its test pin, and the core reset opens it through its enable register a cycle later.
+That keeps the large core reset tree off the root gate, whose enable has to be ready at the clock root (run R04).
 
 Resets and modes
 ~~~~~~~~~~~~~~~~
