@@ -88,3 +88,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 
      - ``r06_clock_tree_and_global_route.rst``
+   * - R07
+     - 89225f7
+     - own checks on good and bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r07_own_checks.rst``
