@@ -7,10 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # route
+# The layer range comes from set_routing_layers above, since detailed_route no longer takes one.
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 10 \
   -verbose 1
 
