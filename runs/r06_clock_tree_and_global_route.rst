@@ -51,3 +51,7 @@ We stopped the run there, before detailed routing, so this commit has no routed 
 A separate look at the database after the clock tree, in ``func`` at FF with placement parasitics, found 553 hold endpoints below zero, 50 of them scan inputs and the rest ordinary data and macro pins (lane table write enables at -76 ps, dispatcher flops at -61 ps).
 That analysis did not set the clock-wire resistance that the tree stage uses, so its figures are only a pointer.
 The spread of the gated branches of the tree (92 ps of skew at FF, 157 ps at SS) is the common cause, and the next step is a tree that balances the gated branches and the ports, before any more hold buffers.
+
+A trial then took the database after the clock tree through global routing again without the repair (13 extra iterations, no overflow, 12 minutes) and started detailed routing on it.
+The first attempt stopped at once, because ``detailed_route`` no longer takes layer options (DRT-0509), which the route stage now leaves out.
+The second attempt was still in pin access when this record was written, so nothing of the detailed route is measured here.
