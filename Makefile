@@ -29,7 +29,8 @@ flow: place
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/timing_summary.txt \
-       $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/place.png $(FLOW_DIR)/power_sources.toml
+       $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/place.png $(FLOW_DIR)/power_sources.toml \
+       $(FLOW_DIR)/reports/observe_candidates.txt
 
 # synthesis
 ORFS_WORK = $(CURDIR)/$(FLOW_DIR)/orfs
@@ -88,6 +89,13 @@ $(FLOW_DIR)/stamps/congestion: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/stamps/congestion
 	@mkdir -p $(FLOW_DIR)/reports
 	$(STAGE_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/congestion.log flow/scripts/congestion.tcl
+
+# logic that only SRAM pins read, with the slack at each pin
+$(FLOW_DIR)/stamps/observe: $(FLOW_DIR)/place.odb constraints/func.sdc FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/place.odb constraints/func.sdc flow/scripts/observe_slack.tcl $(COMMON_TCL)
+
+$(FLOW_DIR)/reports/observe_candidates.txt: $(FLOW_DIR)/stamps/observe
+	OBSERVE_STAGE=place $(STAGE_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/observe.log flow/scripts/observe_slack.tcl > /dev/null
 
 $(FLOW_DIR)/stamps/image: $(FLOW_DIR)/place.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/place.odb flow/scripts/layout_image.tcl

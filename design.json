@@ -3,6 +3,7 @@
   "files": [
     "rtl/mor_sync.sv",
     "rtl/mor_clock_gate.sv",
+    "rtl/mor_observe.sv",
     "rtl/mor_sram_256x128.sv",
     "rtl/mor_sram_256x64.sv",
     "rtl/mor_clock_reset.sv",

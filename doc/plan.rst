@@ -386,5 +386,47 @@ Every flop is a scan flop on one of 8 chains between ``scan_in`` and ``scan_out`
 ASAP7's scan flop has only an inverted output, so a chain inverts once a flop.
 Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the APB domain runs on ``clk``.
 No chain ends on the first stage of a synchronizer.
+Observe points
+~~~~~~~~~~~~~~
+
 Logic that only feeds SRAM inputs (bank and queue addresses, enables and write data, and the table write path) is not observable through the macros in scan.
-Observe points for it are picked by slack at placement, as "Novel Test Point Insertion Mechanism Using Timing Aware Analysis to Target the Challenges in High Complex SOC Designs", Section 3 describes, and none sits on a lane loop.
+We pick observe points for it as "Novel Test Point Insertion Mechanism Using Timing Aware Analysis to Target the Challenges in High Complex SOC Designs", Section 3 describes: each candidate pin is scored by the number of unobserved cells in its fan-in cone times a weight for the setup slack at the pin.
+The weight is 1 above 100 ps, 0.5 from 30 to 100 ps and 0 below 30 ps, since the tap's extra load would eat into a small slack.
+``flow/scripts/observe_slack.tcl`` finds the cells whose every load is an SRAM input or another such cell, and writes ``observe_candidates.txt`` with the cone size and the slack at the slow corner for each SRAM pin.
+The figures below come from the placement of commit 5f38635, before the observe points existed.
+
+Each chosen SRAM gets a ``mor_observe`` register beside it that samples the address parity, the chip enable and the write enable on a clock gate that only ``test_mode`` (or ``scan_en`` for the shift) opens, so the points cost no functional power.
+The taps sit on the SRAM's pin nets, which makes the whole cone in front of them observable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Pins tapped
+     - Unobserved cells before
+     - Worst slack at the pins (ps)
+   * - Bank 0
+     - address, chip enable, write enable
+     - 21
+     - 164.0
+   * - Bank 1
+     - address, chip enable, write enable
+     - 18
+     - 153.6
+   * - Bank 2
+     - address, chip enable, write enable
+     - 26
+     - 77.1
+   * - Bank 3
+     - address, chip enable, write enable
+     - 25
+     - 171.3
+   * - Queue
+     - address, chip enable, write enable
+     - 108
+     - 206.3
+
+Three groups are left unobserved by scan.
+
+* The lane tables' address and chip enable are the lane loop, which gets no extra load. Their slack at placement was down to -20.2 ps (lane 7 address) and -4.7 ps (lane 4 chip enable). The address is registered for the next step anyway, so only the repeaters behind that register and the chip-enable mux stay hidden (44 cells over the 8 lanes).
+* The write data of the banks, the queue and the tables, and the tables' write enables, pass only repeaters after their registers (1 to 4 cells a pin, 3,176 cells behind 1,304 pins). A parity tree a macro would add about 1,650 cells to observe buffers, which scores lowest of all candidates. A write followed by a read of the same row exercises them through the macro: the APB table read for the tables, and a rescan of a written row for the banks.

@@ -236,6 +236,7 @@ module kenilworth_mor #(
     .clk_root       (clk_root),
     .core_reset     (core_reset),
     .gate_open      (gate_open),
+    .test_mode      (test_mode),
     .ev_valid       (ev_valid),
     .ev_ready       (ev_ready),
     .ev_rule        (ev_rule),
@@ -288,6 +289,15 @@ module kenilworth_mor #(
       .address      (bank_address[8*b +: 8]),
       .write_data   (write_data),
       .read_data    (bank_read_data[128*b +: 128])
+    );
+
+    mor_observe u_bank_observe (
+      .clk          (clk_root),
+      .test_mode    (test_mode),
+      .gate_open    (gate_open),
+      .address      (bank_address[8*b +: 8]),
+      .chip_enable  (bank_chip_enable[b]),
+      .write_enable (bank_write_enable[b])
     );
   end
 

@@ -14,6 +14,7 @@ module mor_event_queue #(
   input  logic             clk_root,
   input  logic             core_reset,
   input  logic             gate_open,
+  input  logic             test_mode,
   input  logic             ev_valid,
   output logic             ev_ready,
   input  logic [14:0]      ev_rule,
@@ -326,6 +327,15 @@ module mor_event_queue #(
     .address      (ram_address),
     .write_data   (ram_write_data),
     .read_data    (ram_read_data)
+  );
+
+  mor_observe u_ram_observe (
+    .clk          (clk_root),
+    .test_mode    (test_mode),
+    .gate_open    (gate_open),
+    .address      (ram_address),
+    .chip_enable  (ram_enable),
+    .write_enable (ring_write)
   );
 
   // Slot bus
