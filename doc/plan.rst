@@ -290,6 +290,11 @@ At the first synthesis the standard cells took 7,576 um2 and the macros 17,556 u
 That gives a core of 439.83 by 109.89 um, which leaves a band of 25.9 um of rows above the 84 um macros.
 The die adds 2.16 um on every side.
 
+The RTL is frozen at commit 56bb2b5, the commit that added the observe points.
+Any later RTL change needs a reason from a report, a review or a failing test.
+Synthesis of the frozen RTL gives 7,725 um2 of standard cells, so at 52% the core is 441.342 by 110.160 um (48,618 um2, aspect 4.01) and the die 445.662 by 114.480 um (51,019 um2).
+This outline is the one that the limits carry from the freeze on.
+
 All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
 A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
 From west to east the row holds a strip for the APB slave and the configuration, lanes 0 and 1, lanes 2 and 3, banks 0 and 1, the queue, the centre channel, banks 2 and 3, lanes 4 and 5, and lanes 6 and 7.

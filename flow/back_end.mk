@@ -7,16 +7,17 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BACK_END_TCL = $(COMMON_TCL) flow/scripts/figures.tcl flow/scripts/clock_report.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEW_CORNERS = slow typical fast
-REPORT_STAGES = cts shift_hold global_route route final
+REPORT_STAGES = cts shift_hold global_route route eco final
 RUNTIME = /usr/bin/time -f "%e s, %M KB" -o
 
-.PHONY: back-end stitch cts global-route route final gds views figures
+.PHONY: back-end stitch cts global-route route eco final gds views figures
 
 back-end: final gds views figures
 stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/shift_hold.odb
 global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
@@ -34,14 +35,15 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
 endef
 
 $(eval $(call back_end_stage,stitch,$(FLOW_DIR)/place.odb))
-$(eval $(call back_end_stage,cts,$(FLOW_DIR)/stitch.odb constraints/func.sdc))
+$(eval $(call back_end_stage,cts,$(FLOW_DIR)/stitch.odb constraints/func.sdc flow/scripts/branch_balance.tcl))
 $(eval $(call back_end_stage,shift_hold,$(FLOW_DIR)/cts.odb constraints/shift.sdc))
 $(eval $(call back_end_stage,global_route,$(FLOW_DIR)/shift_hold.odb constraints/func.sdc))
 $(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc constraints/shift.sdc))
 
 # final database, netlist, abstract and parasitics
-$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/route.odb flow/scripts/final.tcl $(COMMON_TCL)
+$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/eco.odb flow/scripts/final.tcl $(COMMON_TCL)
 
 $(FINAL_DIR)/final.odb: $(FLOW_DIR)/stamps/final
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/runtime $(FINAL_DIR)
@@ -100,7 +102,7 @@ $(FLOW_DIR)/reports/back_end.txt: $(FIGURE_FILES)
 	{ cat $(FIGURE_FILES); echo; \
 	  grep -h "Total" $(FLOW_DIR)/reports/global_route.txt | tail -1; \
 	  grep -h "Number of violations" $(FLOW_DIR)/logs/route.log | tail -1; \
-	  for stage in stitch cts shift_hold global_route route final gds; do \
+	  for stage in stitch cts shift_hold global_route route eco final gds; do \
 	    echo "$$stage runtime $$(cat $(FLOW_DIR)/reports/runtime/$$stage.txt 2>/dev/null)"; \
 	  done; } > $@
 	cat $@

@@ -3,6 +3,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/branch_balance.tcl
 load_stage stitch
 read_sdc constraints/func.sdc
 
@@ -84,6 +85,7 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -balance_levels \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -apply_ndr none \
@@ -92,6 +94,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+
+# free-running registers
+# They are trimmed first, since the gates below the same chain are balanced afterwards.
+lassign [branch_table [$root_gate getName]] branches branch_mean
+set free_row [dict get [ungated_rows clk] (clk)]
+set removed [trim_group_chain clk [expr {[lindex $free_row 2] - $branch_mean}]]
+puts [format "cts: free-running registers at %+.1f ps, %d delay buffers taken out" \
+  [expr {[lindex $free_row 2] - $branch_mean}] $removed]
+detailed_placement
+estimate_parasitics -placement
+
+# gated branches
+foreach pass {1 2 3} {
+  balance_branches [$root_gate getName] 12.0 $report_dir/clock_branches_$pass.rpt $pass
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# gates that are shut in this mode
+foreach gate [untimed_gates [$root_gate getName]] {
+  set removed [strip_private_chain [$gate findITerm CLK]]
+  puts "cts: [$gate getName] untimed in func, $removed delay buffers taken out"
+}
+estimate_parasitics -placement
+lassign [branch_table [$root_gate getName]] branches branch_mean
+set branches [dict merge $branches [ungated_rows [list clk [$clock_root getName]]]]
+write_branch_table $report_dir/clock_branches.rpt $branches $branch_mean
 
 # macro taps
 # Each macro goes on a net of its own clock's tree whose driver switches about 60 ps
@@ -138,6 +167,8 @@ proc tap_candidates {net_name} {
   sta::worst_slack_cmd max
   set candidates {}
   foreach net [tree_nets [[ord::get_db_block] findNet $net_name]] {
+    # A delay net in front of a gate belongs to that gate's branch balance.
+    if {[string match branch_delay_* [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq ""} continue
     set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
@@ -149,6 +180,7 @@ proc tap_candidates {net_name} {
   return $candidates
 }
 
+# The wire from the tap to the pin is judged at about 0.3 ps/um at the slow corner.
 proc choose_tap {iterm candidates target} {
   set pin_box [$iterm getBBox]
   set best ""
@@ -156,7 +188,7 @@ proc choose_tap {iterm candidates target} {
     lassign $candidate arrival x y master
     set distance [to_um [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
     if {[string match ICG* $master] && $distance > 15} continue
-    set score [expr {abs($arrival - $target) + $distance}]
+    set score [expr {abs($arrival + 0.3 * $distance - $target) + 0.3 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $arrival $distance]
     }
@@ -164,15 +196,46 @@ proc choose_tap {iterm candidates target} {
   return $best
 }
 
-# The wire and the macro's pin add delay behind the tap, so a second pass aims each macro
-# earlier by what the first one missed.
+# A lane's registers can sit far from its table, so its tree may have no net near the
+# macro. Such a macro gets a buffer of its own beside its clock pin, and the long wire
+# then only carries that buffer's input.
+estimate_parasitics -placement
+set tap_pin [dict create]
+dict for {name net_name} $macro_clock {
+  set iterm [[$block findInst $name] findITerm clk]
+  set box [$iterm getBBox]
+  set nearest ""
+  dict for {net candidate} [tap_candidates $net_name] {
+    lassign $candidate arrival x y
+    set distance [to_um [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne "" && $nearest > 40} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] \
+      macro_clock_buffer_[dict size $tap_pin]]
+    set buffered [odb::dbNet_create $block [$buffer getName]_net]
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set tap_pin $name [$buffer findITerm A]
+  } else {
+    dict set tap_pin $name $iterm
+  }
+}
+global_connect
+detailed_placement
+
+# The second pass aims each macro earlier by what the first one missed.
 set aims [dict create]
 dict for {name net_name} $macro_clock {
   dict set aims $name $target
 }
 foreach pass {1 2} {
   dict for {name net_name} $macro_clock {
-    set iterm [[$block findInst $name] findITerm clk]
+    set iterm [dict get $tap_pin $name]
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
@@ -185,12 +248,13 @@ foreach pass {1 2} {
 
   set tap_log [open $report_dir/macro_taps.rpt w]
   dict for {name net_name} $macro_clock {
-    set iterm [[$block findInst $name] findITerm clk]
+    set iterm [dict get $tap_pin $name]
     lassign [choose_tap $iterm [dict get $candidates $net_name] [dict get $aims $name]] \
       score net arrival distance
     $iterm connect $net
-    puts $tap_log [format "%-40s %-28s -> %-36s driver at %6.1f ps, %5.1f um away" \
-      $name $net_name [$net getName] $arrival $distance]
+    set via [expr {[[$iterm getInst] getName] eq $name ? "" : " through [[$iterm getInst] getName]"}]
+    puts $tap_log [format "%-40s %-28s -> %-36s driver at %6.1f ps, %5.1f um away%s" \
+      $name $net_name [$net getName] $arrival $distance $via]
   }
   close $tap_log
   estimate_parasitics -placement
@@ -198,7 +262,7 @@ foreach pass {1 2} {
   set arrivals [macro_arrivals]
   dict for {name net_name} $macro_clock {
     set pin_name [sta::get_full_name [sta::find_pin "$name/clk"]]
-    set miss [expr {max(-40.0, min(40.0, [clock_ps [dict get $arrivals clk slow $pin_name]] - $target))}]
+    set miss [expr {max(-150.0, min(150.0, [clock_ps [dict get $arrivals clk slow $pin_name]] - $target))}]
     dict set aims $name [expr {[dict get $aims $name] - $miss}]
   }
 }
@@ -213,9 +277,11 @@ estimate_parasitics -placement
 clock_report $report_dir/clock_cts.rpt
 
 # repair
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/cts_hold_unrepaired.rpt
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

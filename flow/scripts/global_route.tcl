@@ -29,7 +29,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

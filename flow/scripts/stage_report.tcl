@@ -24,7 +24,8 @@ switch $stage {
   global_route {
     estimate_parasitics -global_routing
   }
-  route {
+  route -
+  eco {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   }
   final {

@@ -1,0 +1,366 @@
+# Balance of the gated branches of the clock tree
+#
+# The tree builder balances a clock gate's subtree against the others only roughly. Here
+# each gate's registers are compared with the mean of all registers at the slow corner.
+# A late branch moves its gate's clock input to an earlier net of the tree nearby, and an
+# early one gets delay buffers in front of its gate.
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# register clock pins below a net, through buffers and inverters but not through gates
+proc branch_registers {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [sta::get_full_name [iterm_pin $iterm]]
+      }
+    }
+  }
+  return $registers
+}
+
+# nets of the tree below a net, up to the next clock gates
+proc tree_nets_below {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The top net of the stretch of tree that a net belongs to: up through buffers and
+# inverters to the output of a clock gate or a port.
+proc region_root {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc slow_arrival {iterm} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[iterm_pin $iterm] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [clock_ps [dict get $arrivals clk slow]]
+}
+
+# {gate {clock_pin_arrival registers mean min max}} at the slow corner, and the mean of all
+proc branch_table {root_gate_name} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set arrivals [dict get [register_arrivals] clk slow]
+  set table [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [$inst getName] eq $root_gate_name} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set times {}
+    foreach pin [branch_registers [$output getNet]] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [clock_ps [dict get $arrivals $pin]]
+      }
+    }
+    if {![llength $times]} continue
+    dict set table [$inst getName] [list [slow_arrival [$inst findITerm CLK]] [llength $times] \
+      [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set all_mean [mean [lmap time [dict values $arrivals] {clock_ps $time}]]
+  return [list $table $all_mean]
+}
+
+# the same row for the registers that hang on a net with no gate in front of them
+proc ungated_rows {net_names} {
+  sta::worst_slack_cmd max
+  set arrivals [dict get [register_arrivals] clk slow]
+  set rows [dict create]
+  foreach name $net_names {
+    set times {}
+    foreach pin [branch_registers [[ord::get_db_block] findNet $name]] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [clock_ps [dict get $arrivals $pin]]
+      }
+    }
+    if {[llength $times]} {
+      dict set rows "($name)" [list 0.0 [llength $times] [mean $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return $rows
+}
+
+proc write_branch_table {path table all_mean} {
+  set out [open $path w]
+  puts $out [format "register mean %.1f ps at slow" $all_mean]
+  puts $out [format "%-52s %8s %6s %8s %8s %8s %8s" gate clk_pin regs mean min max offset]
+  foreach gate [lsort [dict keys $table]] {
+    lassign [dict get $table $gate] pin_arrival count branch_mean low high
+    puts $out [format "%-52s %8.1f %6d %8.1f %8.1f %8.1f %8.1f" $gate $pin_arrival $count \
+      $branch_mean $low $high [expr {$branch_mean - $all_mean}]]
+  }
+  close $out
+}
+
+# Delay buffers of an earlier pass that now drive nothing are taken out again.
+proc remove_unused_delay {net} {
+  while {[string match branch_delay_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# nets of one stretch of tree, with each driver's arrival and place
+proc region_candidates {root} {
+  set candidates {}
+  foreach net [tree_nets_below $root] {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || [is_clock_gate [$driver getInst]]} continue
+    if {[string match branch_delay_* [$net getName]]} continue
+    set arrival [slow_arrival $driver]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net $arrival {*}[[$driver getInst] getLocation]]
+  }
+  return $candidates
+}
+
+# One pass over the gates whose branch misses the mean by more than the tolerance.
+proc balance_branches {root_gate_name tolerance report pass} {
+  set block [ord::get_db_block]
+  lassign [branch_table $root_gate_name] table all_mean
+  write_branch_table $report $table $all_mean
+
+  # candidate taps, found once for each stretch of the tree
+  set regions [dict create]
+
+  # The buffers go in first: insert_buffer refuses to start while nets that were
+  # reconnected by hand still wait for their parasitics (EST-0104).
+  set late {}
+  set early {}
+  dict for {gate row} $table {
+    set offset [expr {[lindex $row 2] - $all_mean}]
+    if {$offset > $tolerance} {
+      lappend late $gate $offset
+    } elseif {$offset < -$tolerance} {
+      lappend early $gate $offset
+    }
+  }
+
+  # early: about 12 ps a buffer at the slow corner
+  foreach {gate offset} $early {
+    set inst [$block findInst $gate]
+    set pin [iterm_pin [$inst findITerm CLK]]
+    lassign [$inst getLocation] gate_x gate_y
+    set count [expr {max(1, int(-$offset / 12.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name "branch_delay_${pass}_[string map {. _ / _} $gate]_$i"
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [to_um $gate_x] [to_um $gate_y]] -buffer_name $name -net_name ${name}_net
+    }
+  }
+
+  # late: an earlier net within 60 um, at about 0.2 ps/um of new wire
+  set moved 0
+  foreach {gate offset} $late {
+    set inst [$block findInst $gate]
+    set clock_input [$inst findITerm CLK]
+    lassign [$inst getLocation] gate_x gate_y
+    set pin_arrival [lindex [dict get $table $gate] 0]
+
+    # Only nets above the gate in the same stretch of tree qualify, so no gate ends up
+    # behind another gate or inside its own branch.
+    set root [region_root [$clock_input getNet]]
+    if {![dict exists $regions [$root getName]]} {
+      dict set regions [$root getName] [region_candidates $root]
+    }
+    set want [expr {$pin_arrival - $offset}]
+    set best ""
+    foreach candidate [dict get $regions [$root getName]] {
+      lassign $candidate net arrival x y
+      set distance [to_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      if {$distance > 60} continue
+      set score [expr {abs($arrival + 0.2 * $distance - $want)}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne [$clock_input getNet]} {
+      set old_net [$clock_input getNet]
+      $clock_input disconnect
+      $clock_input connect [lindex $best 1]
+      remove_unused_delay $old_net
+      incr moved
+    }
+  }
+  set delayed [expr {[llength $early] / 2}]
+  puts [format "branch balance: %d gates, register mean %.1f ps, %d moved earlier, %d delayed" \
+    [dict size $table] $all_mean $moved $delayed]
+}
+
+# Gates whose registers are not clocked in this mode, such as the test-only observe gates,
+# get a long delay chain from the tree builder, which sees no sinks behind them. The chain
+# is taken out and the gate hangs on the net where the chain began.
+proc untimed_gates {root_gate_name} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set arrivals [dict get [register_arrivals] clk slow]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [$inst getName] eq $root_gate_name} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set registers [branch_registers [$output getNet]]
+    if {![llength $registers]} continue
+    set timed 0
+    foreach pin $registers {
+      if {[dict exists $arrivals $pin]} {
+        set timed 1
+        break
+      }
+    }
+    if {!$timed} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc strip_private_chain {iterm} {
+  set net [$iterm getNet]
+  set removed 0
+  while {1} {
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$loads != 1 || $driver eq "" \
+        || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $input_net
+    set net $input_net
+    incr removed
+  }
+  return $removed
+}
+
+# Registers without a gate hang below a chain of delay buffers that the tree builder put
+# in to match the gated branches. A group that comes out late loses buffers from the top
+# of that chain, about 15 ps each at the slow corner.
+proc trim_group_chain {net_name late_ps} {
+  set block [ord::get_db_block]
+  set registers [branch_registers [$block findNet $net_name]]
+  if {![llength $registers] || $late_ps < 12.0} {
+    return 0
+  }
+  set pin [lindex $registers 0]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set buffer [$driver getInst]
+    set chain [linsert $chain 0 [list $buffer $loads]]
+    set net [[$buffer findITerm A] getNet]
+  }
+  set count [expr {int(round($late_ps / 15.0))}]
+  set removed 0
+  foreach link $chain {
+    lassign $link buffer loads
+    if {$removed >= $count} break
+    if {$loads != 1} continue
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  return $removed
+}
