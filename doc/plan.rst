@@ -293,7 +293,7 @@ The die adds 2.16 um on every side.
 The RTL is frozen at commit 56bb2b5, the commit that added the observe points.
 Any later RTL change needs a reason from a report, a review or a failing test.
 Synthesis of the frozen RTL gives 7,725 um2 of standard cells, so at 52% the core is 441.342 by 110.160 um (48,618 um2, aspect 4.01) and the die 445.662 by 114.480 um (51,019 um2).
-This outline is the one that the limits carry from the freeze on.
+This is the outline that goes into the limits at the freeze.
 
 All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
 A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
@@ -348,7 +348,12 @@ Clock tree
 
 The root gate is placed under the ``clk`` pin, with its enable register beside it.
 The tree is built by OpenROAD's tree builder below the root gate, with the clock gates upsized so that they drive their own leaves.
+The builder balances the 230 gated branches only roughly, so our own pass then compares each gate's registers with the mean of all registers at SS.
+A branch more than 12 ps late has its gate moved to an earlier net of the same stretch of tree within 60 um, and one more than 12 ps early gets buffers in front of its gate.
+The free-running registers lose buffers from the top of their delay chain when they come out late.
+The observe gates are shut in ``func``, so the builder sees nothing behind them and would delay their clock pins to the register mean; their delay chain is taken out again.
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
+A lane's flops can sit 80 to 120 um from its table, so a table with no net of its lane's tree within 40 um gets a buffer of its own beside its clock pin.
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
 
 Timing plan

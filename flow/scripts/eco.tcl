@@ -31,12 +31,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Hold repair is bounded by a buffer budget, since it can stall on a few scan inputs
+# and keep adding buffers without gain. Running out of budget ends the repair, not the stage.
 repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
-repair_timing -hold -hold_margin 5 -max_passes 20 -verbose
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
+  puts "eco: func hold repair stopped: $message"
+}
 
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -max_passes 20 -verbose
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+  puts "eco: shift hold repair stopped: $message"
+}
 
 set locked {}
 foreach inst [$block getInsts] {

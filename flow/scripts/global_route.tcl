@@ -28,8 +28,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Hold is left to the ECO on the routed wires. Here it stalled twice on scan inputs whose
+# capture flops hang far from their leaf buffers, adding buffers without gain (R06, R10).
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

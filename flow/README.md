@@ -32,6 +32,25 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | timing per mode | `report.tcl` | `reports/timing_*` |
 | utilization and congestion | `congestion.tcl` | `reports/congestion.txt` |
 | bump feed points | `power_sources.tcl` | `power_sources.toml` |
+| observe point candidates | `observe_slack.tcl` | `reports/observe_candidates.txt` |
+
+`make back-end` carries on from `place.odb`:
+
+| Stage | Script | Output |
+|---|---|---|
+| scan stitching | `stitch.tcl` | `stitch.odb`, `reports/scan_chains.txt` |
+| clock tree, branch balance, macro taps, repair | `cts.tcl`, `branch_balance.tcl` | `cts.odb`, `reports/clock_*.rpt` |
+| test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
+| global route and setup repair | `global_route.tcl` | `global_route.odb` |
+| detailed route, fill | `route.tcl` | `route.odb` |
+| timing ECO on the routed wires | `eco.tcl` | `eco.odb` |
+| final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
+| GDS | KLayout's `def2stream.py` | `final/final.gds` |
+| Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
+| timing figures per stage and mode | `stage_report.tcl` | `reports/figures/` |
+
+The back end has run at 8 threads up to the clock tree stages and at 14 threads from global
+routing on, so runs repeat exactly only at those counts.
 
 ## Synthesis
 
@@ -45,16 +64,16 @@ cells (the placed count is in `reports/congestion.txt`).
 ## Floorplan
 
 The core is sized from the synthesized cell area so that cells and macros fill 52% of it,
-with a 4:1 outline. For the current RTL:
+with a 4:1 outline. For the frozen RTL (56bb2b5):
 
 | Quantity | Value |
 |---|---|
-| standard-cell area after synthesis | 7,576 um2 |
+| standard-cell area after synthesis | 7,725 um2 |
 | macro area (12 x 16.72 x 84 plus 16.72 x 42) | 17,556 um2 |
-| core area at 52% | 48,331 um2 |
-| core | 439.83 x 109.89 um (407 rows) |
-| die | core plus 2.16 um on each side |
-| band of rows above the macros | 109.89 - 84 = 25.9 um |
+| core area at 52% | 48,618 um2 |
+| core | 441.342 x 110.160 um |
+| die | 445.662 x 114.480 um (core plus 2.16 um on each side) |
+| band of rows above the macros | 110.16 - 84 = 26.2 um |
 
 All 13 macros stand in one row on the south core edge. A macro's pins are on its west edge,
 so a pair of macros faces one shared channel (the western one mirrored, MY, the eastern one
