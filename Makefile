@@ -101,7 +101,8 @@ $(FLOW_DIR)/stamps/image: $(FLOW_DIR)/place.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/place.odb flow/scripts/layout_image.tcl
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/stamps/image
-	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) openroad -gui -no_init -no_splash \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_DIR)/place.odb IMAGE_PNG=$@ $(STAGE_ENV) \
+	  openroad -gui -no_init -no_splash \
 	  -log $(FLOW_DIR)/logs/image.log flow/scripts/layout_image.tcl
 
 # power feed points for the sign-off configuration

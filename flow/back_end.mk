@@ -7,12 +7,12 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BACK_END_TCL = $(COMMON_TCL) flow/scripts/figures.tcl flow/scripts/clock_report.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEW_CORNERS = slow typical fast
-REPORT_STAGES = cts shift_hold global_route route eco final
+REPORT_STAGES = cts shift_hold global_route route $(if $(filter 0,$(ECO)),,eco) final
 RUNTIME = /usr/bin/time -f "%e s, %M KB" -o
 
 .PHONY: back-end stitch cts global-route route eco final gds views figures
 
-back-end: final gds views figures
+back-end: final gds views figures $(FINAL_DIR)/final.png
 stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/shift_hold.odb
 global-route: $(FLOW_DIR)/global_route.odb
@@ -42,13 +42,19 @@ $(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc constraints/shift.sdc))
 
 # final database, netlist, abstract and parasitics
-$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/eco.odb flow/scripts/final.tcl $(COMMON_TCL)
+# ECO=0 builds it straight from the detailed route, for a first pass whose misses are too
+# large for an ECO to matter.
+ECO ?= 1
+FINAL_FROM = $(if $(filter 0,$(ECO)),route,eco)
+
+$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/$(FINAL_FROM).odb flow/scripts/final.tcl $(COMMON_TCL) -- $(FINAL_FROM)
 
 $(FINAL_DIR)/final.odb: $(FLOW_DIR)/stamps/final
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/runtime $(FINAL_DIR)
 	$(RUNTIME) $(FLOW_DIR)/reports/runtime/final.txt \
-	  env $(STAGE_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/scripts/final.tcl
+	  env $(STAGE_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -log $(FLOW_DIR)/logs/final.log \
+	  flow/scripts/final.tcl
 
 # GDS
 # KLayout reads the .lyt's LEF paths relative to the DEF's folder, so the technology file
@@ -106,3 +112,11 @@ $(FLOW_DIR)/reports/back_end.txt: $(FIGURE_FILES)
 	    echo "$$stage runtime $$(cat $(FLOW_DIR)/reports/runtime/$$stage.txt 2>/dev/null)"; \
 	  done; } > $@
 	cat $@
+
+# picture of the final layout
+$(FLOW_DIR)/stamps/final_image: $(FINAL_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(FINAL_DIR)/final.odb flow/scripts/layout_image.tcl
+
+$(FINAL_DIR)/final.png: $(FLOW_DIR)/stamps/final_image
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL_DIR)/final.odb IMAGE_PNG=$@ $(STAGE_ENV) \
+	  openroad -gui -no_init -no_splash -log $(FLOW_DIR)/logs/final_image.log flow/scripts/layout_image.tcl

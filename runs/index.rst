@@ -98,3 +98,23 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 
      - ``r07_own_checks.rst``
+   * - R08
+     - 5f38635, 56bb2b5
+     - placement (observe point selection), function checks of the frozen RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_observe_points.rst``
+   * - R09
+     - db20f64
+     - clock tree (three runs, figures of the last)
+     - -9.6
+     - -15
+     - -44.4
+     - 
+     - 
+     - 9,821
+     - ``r09_branch_balance.rst``

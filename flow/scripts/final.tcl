@@ -1,7 +1,7 @@
 # Final database, DEF, netlist, abstract and parasitics
 
 source flow/scripts/common.tcl
-load_stage eco 0
+load_stage $::env(FINAL_FROM) 0
 set final_dir $flow_dir/final
 file mkdir $final_dir
 

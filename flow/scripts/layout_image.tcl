@@ -1,6 +1,6 @@
-# Picture of the placed layout, run with -gui on an offscreen display
+# Picture of a layout, run with -gui on an offscreen display
 
-read_db $::env(FLOW_DIR)/place.odb
+read_db $::env(IMAGE_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,5 +17,5 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1000}] \
-  $::env(FLOW_DIR)/place.png
+  $::env(IMAGE_PNG)
 exit

@@ -16,9 +16,14 @@ detailed_route \
 # ASAP7's technology LEF has no antenna rules, so this only confirms there is nothing to do.
 check_antennas -report_file $report_dir/antennas.rpt
 
+# The routed database is kept before fill, so that a failure there costs no routing.
+write_db $flow_dir/route_unfilled.odb
+
 # fill
 # Plain fillers only, since decap placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows take the filler of their own threshold voltage, so each flavour is offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
