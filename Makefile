@@ -23,14 +23,14 @@ STAGE_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 COMMON_TCL = flow/scripts/common.tcl
 SDC_FILES = constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all flow synth floorplan place check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan place observe check-floorplan clean-flow FORCE
 all: flow
 flow: place
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/timing_summary.txt \
-       $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/place.png $(FLOW_DIR)/power_sources.toml \
-       $(FLOW_DIR)/reports/observe_candidates.txt
+       $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/place.png $(FLOW_DIR)/power_sources.toml
+observe: $(FLOW_DIR)/reports/observe_candidates.txt
 
 # synthesis
 ORFS_WORK = $(CURDIR)/$(FLOW_DIR)/orfs

@@ -436,7 +436,9 @@ The taps sit on the SRAM's pin nets, which makes the whole cone in front of them
      - 108
      - 206.3
 
-Three groups are left unobserved by scan.
+On the placement of the frozen RTL the same script finds no unobserved cell in front of the bank and queue pins any more, and the count of unobserved cells fell from 1,265 to 1,125, all of them in the groups below.
+
+Two groups are left unobserved by scan.
 
 * The lane tables' address and chip enable are the lane loop, which gets no extra load. Their slack at placement was down to -20.2 ps (lane 7 address) and -4.7 ps (lane 4 chip enable). The address is registered for the next step anyway, so only the repeaters behind that register and the chip-enable mux stay hidden (44 cells over the 8 lanes).
 * The write data of the banks, the queue and the tables, and the tables' write enables, pass only repeaters after their registers (1 to 4 cells a pin, 3,176 cells behind 1,304 pins). A parity tree a macro would add about 1,650 cells to observe buffers, which scores lowest of all candidates. A write followed by a read of the same row exercises them through the macro: the APB table read for the tables, and a rescan of a written row for the banks.

@@ -40,4 +40,5 @@ The bench passed its 12 runs on it, and ``signoff run --only lock,design,bench,c
 
 The cell count fell slightly although cells were added, because ABC's mapping of the rest moved by more than the observe logic costs.
 The three surviving mutants are the ones listed before (the root wake term that only saves power, a redundant term of the result stage's busy flag, and bit 19 of the row counter, which needs 2^20 rows).
+On the placement of 56bb2b5, ``make observe`` finds no unobserved cell in front of the bank and queue address and enable pins, and 1,125 unobserved cells in all (1,265 before), all behind lane-loop pins and write-data pins.
 No fault simulation was run, so the coverage gain of the observe points is not measured.

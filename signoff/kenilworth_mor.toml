@@ -40,6 +40,11 @@ scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_config.response_rdata", "u_config.response_error"]
 reason = "held by the sender while its request or acknowledge is up, and sampled only after the synchronized handshake"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits of APB select nothing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

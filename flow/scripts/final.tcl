@@ -8,7 +8,16 @@ file mkdir $final_dir
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $final_dir/final.odb
 write_def $final_dir/final.def
-write_verilog $final_dir/final.v
+# The netlist leaves out fillers and taps, which have no logic and no simulation model.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $final_dir/final.v
 write_abstract_lef -bloat_occupied_layers $final_dir/$::env(DESIGN_NAME).lef
 
 # parasitics

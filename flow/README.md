@@ -32,7 +32,7 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | timing per mode | `report.tcl` | `reports/timing_*` |
 | utilization and congestion | `congestion.tcl` | `reports/congestion.txt` |
 | bump feed points | `power_sources.tcl` | `power_sources.toml` |
-| observe point candidates | `observe_slack.tcl` | `reports/observe_candidates.txt` |
+| observe point candidates (`make observe`) | `observe_slack.tcl` | `reports/observe_candidates.txt` |
 
 `make back-end` carries on from `place.odb`:
 
