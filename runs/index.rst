@@ -118,3 +118,23 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 9,821
      - ``r09_branch_balance.rst``
+   * - R10
+     - 511c3b9 (ECO=0)
+     - global and detailed route, final database, GDS
+     - -202.4 (global route)
+     - -30,822
+     - -178.7
+     - 0
+     - 0 (router)
+     - 9,988
+     - ``r10_first_routed_database.rst``
+   * - R11
+     - 511c3b9 (ECO=0)
+     - whole sign-off run
+     - -255.8
+     - -46,210
+     - -174.4
+     - 0
+     - 0 judged
+     - 9,988
+     - ``r11_first_signoff_run.rst``
