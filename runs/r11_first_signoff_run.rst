@@ -60,5 +60,5 @@ The IR drop peaks inside the bank row, which points at the macro grid over the b
      - 0, 71,203
 
 Our own checks ran on the same netlist: floorplan, four-state reset on the RTL, VT share and gating (10.6% SLVT, 99.0% of flops gated) and scan shift through all 8 chains passed.
-The four-state reset check on the routed netlist failed, with ``scan_out`` bits unknown for 32 cycles after reset, because two chains end on flops without a reset.
+The four-state reset check on the routed netlist failed, with ``scan_out`` bits unknown for 32 cycles after reset, because six of the eight chains end on flops without a reset.
 Its first attempt could not even build, because the final netlist then held the fillers and taps, which final.tcl now leaves out.

@@ -50,7 +50,7 @@ The CI run (`make ci`) took about 30 minutes on 4 threads beside other work at 1
 - One leaf net of lane 1's slot branch carries 88 fF, and its far flops see 620 ps of clock slew, which breaks the clock-slew, pulse-width and hold items.
 - Port registers are up to 49 to 75 ps from the mean clock arrival, against 44.4 ps.
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4%, worst inside the bank row.
-- The four-state reset check fails on the routed netlist because two scan chains end on flops without a reset, so `scan_out` is unknown after reset.
+- The four-state reset check fails on the routed netlist because six of the eight scan chains end on flops without a reset, so those `scan_out` bits are unknown after reset.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - The power ratios have not been measured on the routed netlist.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
