@@ -62,3 +62,7 @@ The IR drop peaks inside the bank row, which points at the macro grid over the b
 Our own checks ran on the same netlist: floorplan, four-state reset on the RTL, VT share and gating (10.6% SLVT, 99.0% of flops gated) and scan shift through all 8 chains passed.
 The four-state reset check on the routed netlist failed, with ``scan_out`` bits unknown for 32 cycles after reset, because six of the eight chains end on flops without a reset.
 Its first attempt could not even build, because the final netlist then held the fillers and taps, which final.tcl now leaves out.
+
+The flow's own figures for the routed database disagree with each other.
+``stage_report.tcl`` on ``route.odb`` with parasitics extracted in the same session gave setup +8.7 ps and hold -86.8 ps, while the same script on the final database with the written SPEF read back gave setup -255.8 ps and hold -174.4 ps, as sign-off did.
+The cause was not found, so the in-session figure of the route stage is not used anywhere.

@@ -53,6 +53,7 @@ The CI run (`make ci`) took about 30 minutes on 4 threads beside other work at 1
 - The four-state reset check fails on the routed netlist because six of the eight scan chains end on flops without a reset, so those `scan_out` bits are unknown after reset.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - The power ratios have not been measured on the routed netlist.
+- The route stage's own timing figure (extraction in the same session) reads setup +8.7 ps where the written SPEF and sign-off read -255.8 ps; the cause is not found (R11).
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive: a power-only term of the root wake, a redundant term of the result stage's busy flag and bit 19 of the row counter (R08).
 
