@@ -62,6 +62,12 @@ The IR drop peaks inside the bank row, which points at the macro grid over the b
 Our own checks ran on the same netlist: floorplan, four-state reset on the RTL, VT share and gating (10.6% SLVT, 99.0% of flops gated) and scan shift through all 8 chains passed.
 The four-state reset check on the routed netlist failed, with ``scan_out`` bits unknown for 32 cycles after reset, because six of the eight chains end on flops without a reset.
 Its first attempt could not even build, because the final netlist then held the fillers and taps, which final.tcl now leaves out.
+The power ratio check built its own simulation of the routed netlist (a quarter of an hour) and then failed all three runs at cycle 27::
+
+   BENCH FAIL s_axis_tready, ev_ready or res_valid high within two cycles of the core reset (test workload, cycle 27, 24.0 ns)
+   POWER FAIL workload bench does not pass on the netlist, ...
+
+Sign-off's own gate-level runs of the same netlist passed from four starts, so the fault is in how our check builds or starts its simulation, not yet found, and no power ratio was measured on the routed netlist.
 
 The flow's own figures for the routed database disagree with each other.
 ``stage_report.tcl`` on ``route.odb`` with parasitics extracted in the same session gave setup +8.7 ps and hold -86.8 ps, while the same script on the final database with the written SPEF read back gave setup -255.8 ps and hold -174.4 ps, as sign-off did.

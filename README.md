@@ -32,8 +32,8 @@ R11 is the first whole `signoff` run, on the routed database that the flow of 51
 | Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations | R10 |
 | SLVT cells | <= 25% | 10.6% routed | own netlist check on R11's netlist |
 | Static IR drop at workload power | <= 2.4% | 5.74% on VDD, 4.51% on VSS | R11 |
-| Idle standard-cell power | <= 15% of workload | not measured on the routed netlist yet; 1.8% on the placed netlist of 6086050 | own power check |
-| Stream standard-cell power | <= 40% of workload | not measured on the routed netlist yet; 22.1% on the placed netlist of 6086050 | own power check |
+| Idle standard-cell power | <= 15% of workload | not measured on the routed netlist (the check's simulation fails, see open items); 1.8% on the placed netlist of 6086050 | own power check |
+| Stream standard-cell power | <= 40% of workload | not measured on the routed netlist (the check's simulation fails, see open items); 22.1% on the placed netlist of 6086050 | own power check |
 | Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | own netlist check on R11's netlist |
 | Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` in R11 |
 | Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` in R11 |
@@ -52,7 +52,7 @@ The CI run (`make ci`) took about 30 minutes on 4 threads beside other work at 1
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4%, worst inside the bank row.
 - The four-state reset check fails on the routed netlist because six of the eight scan chains end on flops without a reset, so those `scan_out` bits are unknown after reset.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
-- The power ratios have not been measured on the routed netlist.
+- The power ratios have not been measured on the routed netlist: our power check's own simulation of that netlist stops at cycle 27 on the bench's reset assertion, while signoff's gate-level runs of the same netlist pass (cause not found).
 - The route stage's own timing figure (extraction in the same session) reads setup +8.7 ps where the written SPEF and sign-off read -255.8 ps; the cause is not found (R11).
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive: a power-only term of the root wake, a redundant term of the result stage's busy flag and bit 19 of the row counter (R08).
