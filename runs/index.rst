@@ -138,3 +138,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0 judged
      - 9,988
      - ``r11_first_signoff_run.rst``
+   * - R11b
+     - dc17ffc, database of 511c3b9 (ECO=0)
+     - whole sign-off run, SIGNOFF OPEN
+     - -255.8
+     - -46,210
+     - -174.4
+     - 0
+     - 0 judged
+     - 9,988
+     - ``r11_first_signoff_run.rst``

@@ -12,6 +12,12 @@ The verdict line was::
 Every check listed as failed failed only on its own stale row in ``signoff/pending`` ("nothing fails under the pending row ...: remove the row"), since the list was written before anything had been routed.
 Their items all passed: the bench on both netlists from four starts, equivalence of the routed netlist to the synthesized one and to the RTL, crossings, placement, macros, grid, routing with no violation, DRC (no class of error beyond a stock block's, on 108 of 540 windows), LVS by tracing (the kit has no deck), corners, parasitics, antennas (the kit has no rules) and power.
 The pending list now holds only the real misses.
+A second whole run on the same database with the configuration and pending list of dc17ffc (``-j 5``, 55 minutes beside CI) confirmed it::
+
+   SIGNOFF OPEN kenilworth_mor (not signed off): 25 passed; open: ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures matched ``runs/signoff.csv`` (record: 20 of 20 items).
 
 The real misses, in the tool's words::
 

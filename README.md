@@ -14,7 +14,8 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 **The design is not signed off.**
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
 The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
-The back end of the frozen RTL ran through scan stitching, the clock tree, global and detailed routing and the routed ECO to a final database and GDS, and one whole `signoff` run was made on it.
+The back end of the frozen RTL ran through scan stitching, the clock tree and global and detailed routing to a final database, GDS and views, without the routed ECO stage.
+The whole `signoff` run on it (R11) ends `SIGNOFF OPEN`: 25 checks pass, and ir, slack, clocks and electrical are open.
 Setup and hold are far from closed after routing, because the clock tree's branches came out much further apart on routed wires than the tree stage's estimate showed (R09, R10).
 Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
 
