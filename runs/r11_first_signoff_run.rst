@@ -73,7 +73,10 @@ The power ratio check built its own simulation of the routed netlist (a quarter 
    BENCH FAIL s_axis_tready, ev_ready or res_valid high within two cycles of the core reset (test workload, cycle 27, 24.0 ns)
    POWER FAIL workload bench does not pass on the netlist, ...
 
-Sign-off's own gate-level runs of the same netlist passed from four starts, so the fault is in how our check builds or starts its simulation, not yet found, and no power ratio was measured on the routed netlist.
+Sign-off's own gate-level runs of the same netlist passed from four starts, so the fault is in how our check builds or starts its simulation, and no power ratio was measured on the routed netlist.
+The assertion fails one cycle early after the reset is released, whatever the random start (``+verilator+rand+reset`` 0, 1 and 2 all fail at cycle 27).
+A likely cause, not yet tested, is a race of the zero-delay cell models: the flops of the core reset synchronizer now hang at different depths of buffered clock tree, so in one time step the second stage can take the first stage's new value and the reset leaves a cycle early.
+The placed netlist, which the check passed on before, had no clock tree.
 
 The flow's own figures for the routed database disagree with each other.
 ``stage_report.tcl`` on ``route.odb`` with parasitics extracted in the same session gave setup +8.7 ps and hold -86.8 ps, while the same script on the final database with the written SPEF read back gave setup -255.8 ps and hold -174.4 ps, as sign-off did.
