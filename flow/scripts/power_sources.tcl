@@ -1,6 +1,6 @@
-# Feed points for sign-off's power.sources: one point on each M9 strap of a bump's supply
-# under the bump. Bumps stand on a square grid from half a pitch in, VDD and VSS alternating
-# as a checkerboard.
+# Feed points for sign-off's power.sources: points every 2 um along each M9 strap of a
+# bump's supply under the bump's square pad. Bumps stand on a square grid from half a pitch
+# in, VDD and VSS alternating as a checkerboard.
 
 read_db $::env(FLOW_DIR)/pdn.odb
 set block [ord::get_db_block]
@@ -39,7 +39,9 @@ for {set column 0} {($column + 0.5) * $pitch < $die_width} {incr column} {
       lassign $strap x_min x_max y_min y_max
       set x [expr {($x_min + $x_max) / 2}]
       if {abs($x - $bump_x) > $half_size || $bump_y < $y_min || $bump_y > $y_max} continue
-      lappend points($supply) [format {["M9", %.3f, %.3f]} $x $bump_y]
+      for {set y [expr {$bump_y - $half_size + 1}]} {$y < $bump_y + $half_size} {set y [expr {$y + 2}]} {
+        lappend points($supply) [format {["M9", %.3f, %.3f]} $x $y]
+      }
       incr found
     }
     if {!$found} {
