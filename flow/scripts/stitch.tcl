@@ -175,6 +175,31 @@ foreach units $chains {
   lappend orders $order
 }
 
+# chain ends
+# Each scan_out must be known right after reset, so every chain ends on the flop with a
+# synchronous reset nearest to its planned end. A reset that waits for an enable
+# (SDFFCE) does not count, and synchronizer stages stay where their pairs put them.
+set ended {}
+foreach order $orders {
+  set planned_end [centre [dict get $flops [lindex $order end]]]
+  set best ""
+  foreach name $order {
+    if {![regexp {\$_SDFFE?_} $name] || [string match {*sync.*} $name]} continue
+    set distance [manhattan $planned_end [centre [dict get $flops $name]]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $name]
+    }
+  }
+  if {$best eq ""} {
+    error "stitch: no flop with a reset in a chain"
+  }
+  set index [lsearch -exact $order [lindex $best 1]]
+  lappend ended [concat [lreplace $order $index $index] [list [lindex $best 1]]]
+  puts [format "stitch: chain ends on %s, %.1f um from its planned end" [lindex $best 1] \
+    [lindex $best 0]]
+}
+set orders $ended
+
 # balance
 set lengths {}
 foreach order $orders {
