@@ -10,9 +10,16 @@ load_stage route
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
 
+# With two corners defined, the parasitics that extract_parasitics leaves in the session
+# reach neither corner, and timing then sees the pins' capacitance alone (R11: +8.7 ps of
+# setup slack against -255.8). They go out as SPEF and come back in for each corner.
 proc extract_both {} {
-  global platform
+  global platform flow_dir
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_dir/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco.spef
+  }
 }
 
 # Each mode in turn: func at SS for setup and FF for hold, then shift for its hold paths.

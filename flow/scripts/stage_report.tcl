@@ -26,7 +26,12 @@ switch $stage {
   }
   route -
   eco {
+    # Extracted parasitics count only once they come back as SPEF for each corner.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/${stage}_$mode.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $flow_dir/${stage}_$mode.spef
+    }
   }
   final {
     foreach corner {slow fast} {
