@@ -67,6 +67,19 @@ def from_database(odb, out, threads):
 # simulation build
 # The kit has Verilog for RVT cells only, so we make the LVT and SLVT views by renaming
 # copies under build/, and give the physical-only cells empty modules.
+#
+# The clock tree is buffers without delay, and Verilator evaluates the registers behind a
+# deeper branch after those of a shallower one in the same time step, so a register could
+# take its neighbour's new value (the reset left the synchronizer one cycle early). Flop,
+# latch and SRAM outputs therefore change 10 ps after the edge in these copies.
+CLOCK_TO_OUTPUT_NS = 0.01
+SEQUENTIAL_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
+
+
+def delayed_outputs(text):
+    return SEQUENTIAL_OUTPUT.sub(rf"\1assign #{CLOCK_TO_OUTPUT_NS} \2 = \3;", text)
+
+
 def build_sim(netlist, out, threads):
     sim = os.path.join(out, "sim")
     os.makedirs(os.path.join(ROOT, sim, "cells"), exist_ok=True)
@@ -74,27 +87,38 @@ def build_sim(netlist, out, threads):
     for path in sorted(glob.glob(os.path.join(CELLS, "asap7sc7p5t_*_RVT_TT_*.v"))):
         base = os.path.basename(path)[:-2]
         text = open(path).read()
-        for flavour in ("L", "SL"):
+        if "_SEQ_" in base:
+            text = delayed_outputs(text)
+            if "assign #" not in text:
+                raise Failure(f"no flop outputs found to delay in {path}")
+        for flavour in ("R", "L", "SL"):
             copy = os.path.join(sim, "cells", f"{base}_{flavour}.v")
             with open(os.path.join(ROOT, copy), "w") as view:
                 view.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(copy)
-        models.append(path)
     if not models:
         raise Failure(f"no cell models under {CELLS}")
+    for name in ("fakeram_256x128", "fakeram_256x64"):
+        text = open(os.path.join(ROOT, "macros", f"{name}.v")).read()
+        text, count = re.subn(r"rd_out <= ", f"rd_out <= #{CLOCK_TO_OUTPUT_NS} ", text)
+        if count == 0:
+            raise Failure(f"no read port found to delay in macros/{name}.v")
+        copy = os.path.join(sim, "cells", f"{name}.v")
+        with open(os.path.join(ROOT, copy), "w") as view:
+            view.write(text)
+        models.append(copy)
     physical = sorted(set(PHYSICAL.findall(open(os.path.join(ROOT, netlist)).read())))
     empty = os.path.join(sim, "cells", "physical.v")
     with open(os.path.join(ROOT, empty), "w") as stub:
         stub.writelines(f"module {name};\nendmodule\n" for name in physical)
     models.append(empty)
 
-    sources = ["checks/power_dump.sv", "tb/kenilworth_mor_tb.sv", netlist,
-               "macros/fakeram_256x128.v", "macros/fakeram_256x64.v"]
+    sources = ["checks/power_dump.sv", "tb/kenilworth_mor_tb.sv", netlist]
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--top-module", "power_dump", "-Mdir", os.path.join(sim, "obj"), "-o", "power_sim"]
     command += sources + models
-    key = digest(sources + [m for m in models if not m.startswith(sim)] + [empty],
+    key = digest(sources + models,
                  " ".join(command) + subprocess.run(["verilator", "--version"], capture_output=True,
                                                     text=True).stdout)
     binary = os.path.join(sim, "obj", "power_sim")
