@@ -364,3 +364,154 @@ proc trim_group_chain {net_name late_ps} {
   }
   return $removed
 }
+
+# Leaf nets
+# The tree builder stops splitting a small gated net once a region holds few enough sinks,
+# however far apart they are, and legalization pushes leaf buffers that it dropped on a
+# macro out to the macro's edge. Both leave leaf wires of 100 to 400 um (R11). Each leaf
+# is cut into clusters no wider than max_span. A leaf that stays one cluster gets its
+# buffer moved to the cluster's centre, and a wider one gets a new buffer for every
+# cluster, so that all of its registers stay one buffer apart from the gate.
+proc register_clock_pin {iterm} {
+  return [expr {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# clusters of {iterm x y}, cut along x and then along y
+proc leaf_clusters {sinks max_span max_sinks} {
+  set clusters {}
+  set column {}
+  set column_start ""
+  foreach sink [lsort -real -index 1 $sinks] {
+    if {$column_start ne "" && [lindex $sink 1] - $column_start > $max_span} {
+      lappend clusters {*}[cut_column $column $max_span $max_sinks]
+      set column {}
+    }
+    if {![llength $column]} {
+      set column_start [lindex $sink 1]
+    }
+    lappend column $sink
+  }
+  if {[llength $column]} {
+    lappend clusters {*}[cut_column $column $max_span $max_sinks]
+  }
+  return $clusters
+}
+
+proc cut_column {column max_span max_sinks} {
+  set clusters {}
+  set cluster {}
+  set start ""
+  foreach sink [lsort -real -index 2 $column] {
+    if {[llength $cluster] && ([lindex $sink 2] - $start > $max_span
+                               || [llength $cluster] >= $max_sinks)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    if {![llength $cluster]} {
+      set start [lindex $sink 2]
+    }
+    lappend cluster $sink
+  }
+  if {[llength $cluster]} {
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+proc centre {cluster} {
+  set x 0.0
+  set y 0.0
+  foreach sink $cluster {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+}
+
+proc repair_leaves {max_span max_sinks buffer_master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [to_um $x] [to_um $y]]
+      incr registers [register_clock_pin $iterm]
+    }
+    if {$registers && $registers == [llength $sinks]} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+
+  set moved 0
+  set split 0
+  set added 0
+  set moves {}
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    set clusters [leaf_clusters $sinks $max_span $max_sinks]
+    set driver_inst [$driver getInst]
+    if {[llength $clusters] == 1} {
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+      lassign [centre [lindex $clusters 0]] x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs([to_um $driver_x] - $x) + abs([to_um $driver_y] - $y) > $max_span / 2.0} {
+        lappend moves $driver_inst $x $y
+      }
+      continue
+    }
+    incr split
+    set index 0
+    foreach cluster $clusters {
+      lassign [centre $cluster] x y
+      set name "leaf_[$net getId]_$index"
+      set pins [lmap sink $cluster {iterm_pin [lindex $sink 0]}]
+      insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      incr index
+      incr added
+    }
+  }
+
+  # Moves come after the insertions, which need every net's parasitics up to date.
+  foreach {inst x y} $moves {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {[to_dbu $x] - $width / 2}] [to_dbu $y]
+    incr moved
+  }
+  puts "leaves: [llength $leaves] leaf nets, $moved buffers moved to their registers,\
+    $split split into $added clusters"
+}
+
+# Buffers, inverters and gates of the clock trees below the given ports
+proc clock_tree_cells {ports} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set queue [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set through [regexp {^(BUF|INV|HB)} $master]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set through 1
+      }
+      if {!$through || [dict exists $cells $inst]} continue
+      dict set cells $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}

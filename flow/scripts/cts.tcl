@@ -95,6 +95,11 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+# leaf nets
+repair_leaves 30.0 24 BUFx12_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+
 # free-running registers
 # They are trimmed first, since the gates below the same chain are balanced afterwards.
 lassign [branch_table [$root_gate getName]] branches branch_mean
@@ -279,7 +284,17 @@ clock_report $report_dir/clock_cts.rpt
 # repair
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -digits 1 > $report_dir/cts_hold_unrepaired.rpt
-repair_design
+# No repair_design here. On this tree it stopped three times with a segmentation fault
+# (dbNetwork::net in repairDriver), at 8 threads and at 1, while the stitched database
+# before the tree repairs cleanly. The global route stage repairs slew and capacitance.
+
+# The balanced tree is kept as it is. Setup repair would otherwise swap some of its buffers
+# to SLVT and move their branches 20 to 40 ps earlier.
+set tree_cells [clock_tree_cells {clk pclk}]
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+puts "cts: [llength $tree_cells] clock tree cells kept from repair"
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 detailed_placement
