@@ -37,7 +37,7 @@ endef
 $(eval $(call back_end_stage,stitch,$(FLOW_DIR)/place.odb))
 $(eval $(call back_end_stage,cts,$(FLOW_DIR)/stitch.odb constraints/func.sdc flow/scripts/branch_balance.tcl))
 $(eval $(call back_end_stage,shift_hold,$(FLOW_DIR)/cts.odb constraints/shift.sdc))
-$(eval $(call back_end_stage,global_route,$(FLOW_DIR)/shift_hold.odb constraints/func.sdc))
+$(eval $(call back_end_stage,global_route,$(FLOW_DIR)/shift_hold.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/leaf_balance.tcl))
 $(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc constraints/shift.sdc))
 

@@ -2,12 +2,42 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/clock_report.tcl
+source flow/scripts/branch_balance.tcl
+source flow/scripts/leaf_balance.tcl
 load_stage shift_hold
 set report_dir $flow_dir/reports
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# delay chains
+# The tree builder pads short branches with chains of BUFx16f above the gates, which toggle
+# whenever the root gate is open (the clock takes 5.1 of the 8.2 mW of cell power in the
+# stream run of R12). A link that drives one pin does not need that drive, and a BUFx4 has a
+# third of the area and a quarter of the input capacitance. The balance below makes up the
+# delay.
+set swapped 0
+set small_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 1} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $small_buffer
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+}
+puts "global_route: $swapped delay buffers of the tree to BUFx4"
+detailed_placement
 
 # route
 # M8 and M9 carry power only. The lower layers are derated more, which leaves the router
@@ -20,6 +50,36 @@ tee -file $report_dir/global_route.txt {
 }
 estimate_parasitics -global_routing
 record_figures grt_unrepaired func
+clock_report $report_dir/clock_global_route_unbalanced.rpt
+
+# clock balance on the routes
+# The tree stage balanced on placement estimates, and the routes' detours around the macros
+# spread gates and leaves by up to 100 ps again. Gates, then leaves, are balanced once more
+# on the global routes' parasitics, with the tree's cells released from repair meanwhile.
+# The placer is run once first, since insert_buffer needs its grid.
+set tree_cells [clock_tree_cells {clk pclk}]
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+foreach {pass kind} {4 branches 5 leaves 6 leaves} {
+  global_route -start_incremental
+  if {$kind eq "branches"} {
+    balance_branches u_clock_reset.u_root_gate.u_cell 12.0 \
+      $report_dir/clock_branches_$pass.rpt $pass
+  } else {
+    balance_leaves 15.0 $report_dir/clock_leaves_$pass.rpt $pass
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set tree_cells [clock_tree_cells {clk pclk}]
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+clock_report $report_dir/clock_global_route_balanced.rpt
+record_figures grt_balanced func
 
 # repair
 repair_design
