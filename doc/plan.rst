@@ -334,26 +334,32 @@ Power grid
      - 0.544, 10.8
    * - M8
      - horizontal straps
-     - 1.6, 21.6
+     - 1.6, 5.4
    * - M9
      - vertical straps and the block's supply pins
-     - 1.6, 10.8
+     - 1.6, 5.4
 
 Each macro has its own grid of M5 over its M4 supply pins and M6 at 10.8 um, joined to M7.
 Over the macros only that M6 is used, which leaves about 94% of the M6 tracks to the bank buses.
-The bumps stand on a 50 um grid, alternating VDD and VSS, and sign-off feeds the grid at the M9 straps under each bump.
+The bumps stand on a 50 um grid, alternating VDD and VSS, and sign-off feeds the grid at points every 2 um along the M9 straps under each 16 um bump pad.
+M8 and M9 carry no signals, so they are filled with a strap pair every 5.4 um, and the current of each bump spreads over them before it comes down.
+With one feed point per strap and M8 at 21.6 um, the drop was 5.7% (R11), mostly in the top metals around the feed points.
 
 Clock tree
 ~~~~~~~~~~
 
 The root gate is placed under the ``clk`` pin, with its enable register beside it.
 The tree is built by OpenROAD's tree builder below the root gate, with the clock gates upsized so that they drive their own leaves.
+The builder stops splitting a small gated net once a region holds few enough sinks, however far apart they lie, and legalization pushes the buffers that it drops on a macro out to the macro's edge.
+So every leaf whose registers spread more than 30 um in x or y is cut into clusters with a buffer each, and a leaf buffer away from its registers is moved back to their centre.
 The builder balances the 230 gated branches only roughly, so our own pass then compares each gate's registers with the mean of all registers at SS.
 A branch more than 12 ps late has its gate moved to an earlier net of the same stretch of tree within 60 um, and one more than 12 ps early gets buffers in front of its gate.
 The free-running registers lose buffers from the top of their delay chain when they come out late.
 The observe gates are shut in ``func``, so the builder sees nothing behind them and would delay their clock pins to the register mean; their delay chain is taken out again.
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
 A lane's flops can sit 80 to 120 um from its table, so a table with no net of its lane's tree within 40 um gets a buffer of its own beside its clock pin.
+Placement estimates miss the routes' detours around the macros by up to 100 ps, so the global route stage balances the tree again on the global routes' parasitics: the gates first, then each leaf buffer's registers against the mean, with the same two moves.
+Setup repair then leaves the tree's cells alone, since it would otherwise swap some of them to SLVT.
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
 
 Timing plan

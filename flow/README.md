@@ -39,9 +39,9 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | Stage | Script | Output |
 |---|---|---|
 | scan stitching | `stitch.tcl` | `stitch.odb`, `reports/scan_chains.txt` |
-| clock tree, branch balance, macro taps, repair | `cts.tcl`, `branch_balance.tcl` | `cts.odb`, `reports/clock_*.rpt` |
+| clock tree, leaf repair, branch balance, macro taps, repair | `cts.tcl`, `branch_balance.tcl` | `cts.odb`, `reports/clock_*.rpt` |
 | test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
-| global route and setup repair | `global_route.tcl` | `global_route.odb` |
+| global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route, fill | `route.tcl` | `route.odb` |
 | timing ECO on the routed wires | `eco.tcl` | `eco.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
