@@ -19,17 +19,22 @@ set_propagated_clock [all_clocks]
 # stream run of R12). A link that drives one pin does not need that drive, and a BUFx4 has a
 # third of the area and a quarter of the input capacitance. The balance below makes up the
 # delay.
+# Only a link whose load stands within 10 um is swapped, since a BUFx4 on a long wire made
+# the top of the tree slower in a first run.
 set swapped 0
 set small_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
-  set loads 0
+  set loads {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      incr loads
+      lappend loads $iterm
     }
   }
-  if {$loads == 1} {
+  if {[llength $loads] != 1} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+  if {[to_um [expr {abs($x - $load_x) + abs($y - $load_y)}]] <= 10.0} {
     $inst setDoNotTouch 0
     $inst swapMaster $small_buffer
     $inst setDoNotTouch 1
@@ -74,9 +79,11 @@ foreach {pass kind} {4 branches 5 leaves 6 leaves} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+# Clock gates stay free: repair_timing stops with ODB-0370 when it buffers the enable of a
+# gate marked dont_touch.
 set tree_cells [clock_tree_cells {clk pclk}]
 foreach inst $tree_cells {
-  $inst setDoNotTouch 1
+  $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
 }
 clock_report $report_dir/clock_global_route_balanced.rpt
 record_figures grt_balanced func
