@@ -6,6 +6,9 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/clock_report.tcl
+source flow/scripts/branch_balance.tcl
+source flow/scripts/leaf_balance.tcl
 load_stage route
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
@@ -22,6 +25,63 @@ proc extract_both {} {
   }
 }
 
+# clock loops
+# The leaf balance of R12's global route stage let two late leaves of one branch take their
+# inputs from each other's outputs, which left 11 registers of lane 1 without a clock. A
+# buffer found in such a loop takes its input from the nearest other net of its branch of
+# the tree builder's (the same net name after the level), and the leaf balance below then
+# sets its delay. This comes before extraction, and those nets are routed again.
+proc clock_loop_buffers {block} {
+  set looped {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      if {[$driver getInst] eq $inst} {
+        lappend looped $inst
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $looped
+}
+
+set loop_nets {}
+set looped [clock_loop_buffers $block]
+set looped_outputs [lmap inst $looped {[[$inst findITerm Y] getNet] getName}]
+foreach inst $looped {
+  set output_name [[[$inst findITerm Y] getNet] getName]
+  if {![regexp {^clknet_\d+_\d+__leaf_(.*)$} $output_name -> branch]} {
+    error "eco: clock loop through [$inst getName], whose net $output_name is no leaf of the tree builder"
+  }
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  set best ""
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[lsearch -exact $looped_outputs $name] >= 0} continue
+    set suffix [string range $name end-[expr {[string length $branch] - 1}] end]
+    if {$name ne $branch && !([string match clknet_* $name] && $suffix eq $branch)} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no net above [$inst getName] to break its clock loop"
+  }
+  lappend loop_nets [[$inst findITerm A] getNet] [lindex $best 1]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [lindex $best 1]
+  puts "eco: [$inst getName] taken out of a clock loop onto [[lindex $best 1] getName],\
+    [format %.1f [to_um [lindex $best 0]]] um away"
+}
+
 # Each mode in turn: func at SS for setup and FF for hold, then shift for its hold paths.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -36,6 +96,33 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Pin swaps and reconnected clock pins change a net without moving a cell, so each net's
+# pins are noted as well.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
+# leaves on the extracted wires
+# The leaves are balanced once more on the extracted parasitics, with the tree's cells
+# released meanwhile. The placer runs once first, since insert_buffer needs its grid.
+set tree_cells [clock_tree_cells {clk pclk}]
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+balance_leaves 15.0 $report_dir/clock_leaves_eco.rpt 7
+set tree_cells [clock_tree_cells {clk pclk}]
+foreach inst $tree_cells {
+  $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
 }
 
 # Hold repair is bounded by a buffer budget, since it can stall on a few scan inputs
@@ -66,8 +153,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized or moved cell are routed again.
+# The wires of every net on a new, resized or moved cell, and of every net whose pins
+# changed, are routed again.
 set touched [dict create]
+foreach net $loop_nets {
+  dict set touched [$net getName] $net
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq \

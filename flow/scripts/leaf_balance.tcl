@@ -62,6 +62,13 @@ proc balance_leaves {tolerance report pass} {
     }
   }
 
+  # A leaf never takes its input from a leaf's output: two late leaves did so from each
+  # other in R12 and left their registers in a loop without a clock.
+  set leaf_outputs [dict create]
+  foreach leaf [dict keys $table] {
+    dict set leaf_outputs [[[$block findInst $leaf] findITerm Y] getNet] getName] 1
+  }
+
   set moved 0
   foreach {leaf offset} $late {
     set inst [$block findInst $leaf]
@@ -76,7 +83,7 @@ proc balance_leaves {tolerance report pass} {
     set best ""
     foreach candidate [dict get $regions [$root getName]] {
       lassign $candidate net arrival x y
-      if {$net eq [[$inst findITerm Y] getNet]} continue
+      if {[dict exists $leaf_outputs [$net getName]]} continue
       set distance [to_um [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
       if {$distance > 60} continue
       set score [expr {abs($arrival + 0.2 * $distance - $want)}]
