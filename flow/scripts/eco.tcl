@@ -25,6 +25,26 @@ proc extract_both {} {
   }
 }
 
+# supplies
+# global_connect skips cells marked dont_touch (ODB-0383), and the delay buffers that the
+# global route stage put into the marked tree came to the route stage without supplies
+# (274 cells in R12). Marked cells are released while their supply pins are connected.
+proc connect_supplies {block} {
+  set marked {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend marked $inst
+    }
+  }
+  global_connect
+  foreach inst $marked {
+    $inst setDoNotTouch 1
+  }
+  return [llength $marked]
+}
+puts "eco: supplies connected with [connect_supplies $block] marked cells released"
+
 # clock loops
 # The leaf balance of R12's global route stage let two late leaves of one branch take their
 # inputs from each other's outputs, which left 11 registers of lane 1 without a clock. A
@@ -193,7 +213,7 @@ detailed_route \
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                   FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
-global_connect
+connect_supplies $block
 
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -81,6 +81,7 @@ foreach {pass kind} {4 branches 5 leaves 6 leaves} {
 }
 # Clock gates stay free: repair_timing stops with ODB-0370 when it buffers the enable of a
 # gate marked dont_touch.
+global_connect
 set tree_cells [clock_tree_cells {clk pclk}]
 foreach inst $tree_cells {
   $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
