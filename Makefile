@@ -19,7 +19,7 @@ SYNTH_FILES = $(filter-out macros/%,$(RTL_FILES))
 FLOW_DIR = build/flow
 STAMP = flow/scripts/stamp.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+STAGE_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) ECO_TIMING=$(ECO_TIMING)
 COMMON_TCL = flow/scripts/common.tcl
 SDC_FILES = constraints/func.sdc constraints/shift.sdc
 

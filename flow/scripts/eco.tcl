@@ -131,31 +131,34 @@ proc net_pins {block} {
 }
 set pins_before [net_pins $block]
 
-# leaves on the extracted wires
-# The leaves are balanced once more on the extracted parasitics, with the tree's cells
-# released meanwhile. The placer runs once first, since insert_buffer needs its grid.
-set tree_cells [clock_tree_cells {clk pclk}]
-foreach inst $tree_cells {
-  $inst setDoNotTouch 0
-}
-detailed_placement
-balance_leaves 15.0 $report_dir/clock_leaves_eco.rpt 7
-set tree_cells [clock_tree_cells {clk pclk}]
-foreach inst $tree_cells {
-  $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
-}
+# ECO_TIMING=0 leaves out the leaf balance and the timing repair.
+if {$::env(ECO_TIMING)} {
+  # leaves on the extracted wires
+  # The leaves are balanced once more on the extracted parasitics, with the tree's cells
+  # released meanwhile. The placer runs once first, since insert_buffer needs its grid.
+  set tree_cells [clock_tree_cells {clk pclk}]
+  foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+  }
+  detailed_placement
+  balance_leaves 15.0 $report_dir/clock_leaves_eco.rpt 7
+  set tree_cells [clock_tree_cells {clk pclk}]
+  foreach inst $tree_cells {
+    $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
+  }
 
-# Hold repair is bounded by a buffer budget, since it can stall on a few scan inputs
-# and keep adding buffers without gain. Running out of budget ends the repair, not the stage.
-repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
-  puts "eco: func hold repair stopped: $message"
-}
+  # Hold repair is bounded by a buffer budget, since it can stall on a few scan inputs
+  # and keep adding buffers without gain. Running out of budget ends the repair, not the stage.
+  repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
+    puts "eco: func hold repair stopped: $message"
+  }
 
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
-  puts "eco: shift hold repair stopped: $message"
+  read_sdc constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+    puts "eco: shift hold repair stopped: $message"
+  }
 }
 
 set locked {}
