@@ -148,3 +148,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0 judged
      - 9,988
      - ``r11_first_signoff_run.rst``
+   * - R12
+     - 2794c0c (global route), 242aa53 (ECO)
+     - detailed route; ECO stopped, no final database
+     - -274.8
+     - -90,043
+     - -80.0
+     - 0
+     - 0 (router)
+     - 10,036
+     - ``r12_clock_leaves_and_grid.rst``
