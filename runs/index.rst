@@ -149,7 +149,7 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 9,988
      - ``r11_first_signoff_run.rst``
    * - R12
-     - 2794c0c (global route), 242aa53 (ECO)
+     - 2794c0c (global route), 7036fab (ECO)
      - detailed route; ECO stopped, no final database
      - -274.8
      - -90,043
