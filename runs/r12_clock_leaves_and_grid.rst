@@ -125,4 +125,7 @@ With ``ECO_TIMING=0`` the stage moved the two looped buffers, connected the supp
 A likely cause, not yet tested, is that the stage reads the routed database without global routes in memory, so the incremental global route gives the router guides that do not cover the design.
 The ECO stage has never completed; R11 ran without it.
 So there is no final database, GDS or sign-off run of R12, and the sign-off figures in the README stay R11's.
-Not run on R12: sign-off (only ``--only lock,design,bench,coverage,mutants``, which passed), the own reset, scan and power checks on a final netlist, and the IR check on the new grid.
+Not run on R12: sign-off (only ``--only lock,design,bench,coverage,mutants``, which passed), the own checks on a final netlist, and the IR check on the new grid.
+The four-state reset check ran on a netlist written from the routed database before the ECO (``route_unfilled.odb``, fillers and taps left out) and passed in 27 s::
+
+   XCHECK PASS

@@ -53,7 +53,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of d501e93
 - R11's leaf nets reached 88 fF and 620 ps of clock slew (clock-slew, pulse-width and electrical items). The tree stage now cuts wide leaves, but no sign-off run has measured the clock items since.
 - Port registers are up to 49 to 75 ps from the mean clock arrival, against 44.4 ps (R11).
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured.
-- The four-state reset check failed on R11's netlist because six scan chains ended on flops without a reset. Stitching now ends every chain on a reset flop, not yet checked on a final netlist.
+- The four-state reset check failed on R11's netlist because six scan chains ended on flops without a reset. Stitching now ends every chain on a reset flop, and the check passes on R12's routed netlist (written before the ECO), but not yet on a final netlist.
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
 - The global route stage of R12 built a clock loop in lane 1 and left 274 delay buffers without supplies. Both are fixed in the scripts since, and the ECO stage repairs them on R12's database, but no database of the fixed scripts has been built.
