@@ -359,7 +359,7 @@ The observe gates are shut in ``func``, so the builder sees nothing behind them 
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
 A lane's flops can sit 80 to 120 um from its table, so a table with no net of its lane's tree within 40 um gets a buffer of its own beside its clock pin.
 Placement estimates miss the routes' detours around the macros by up to 100 ps, so the global route stage balances the tree again on the global routes' parasitics: the gates first, then each leaf buffer's registers against the mean, with the same two moves.
-Setup repair then leaves the tree's cells alone, since it would otherwise swap some of them to SLVT.
+Setup repair then leaves the tree's buffers alone, since it would otherwise swap some of them to SLVT; the clock gates stay free, because the repair cannot buffer the enable of a gate that it must not touch.
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
 
 Timing plan

@@ -43,14 +43,16 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route, fill | `route.tcl` | `route.odb` |
-| timing ECO on the routed wires | `eco.tcl` | `eco.odb` |
+| clock loop and supply fixes, leaf balance and timing repair on the routed wires (`ECO_TIMING=0` keeps only the fixes) | `eco.tcl` | `eco.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
 | timing figures per stage and mode | `stage_report.tcl` | `reports/figures/` |
 
 The back end has run at 8 threads up to the clock tree stages and at 14 threads from global
-routing on, so runs repeat exactly only at those counts.
+routing on, so runs repeat exactly only at those counts. The ECO stage has not yet completed
+(R12): its detailed route stopped with a segmentation fault after connectivity breaks on
+nets that it had not changed.
 
 ## Synthesis
 
