@@ -129,3 +129,9 @@ Not run on R12: sign-off (only ``--only lock,design,bench,coverage,mutants``, wh
 The four-state reset check ran on a netlist written from the routed database before the ECO (``route_unfilled.odb``, fillers and taps left out) and passed in 27 s::
 
    XCHECK PASS
+
+The scan shift check on the same netlist failed on chains 4 and 5, which hold the 11 registers of the clock loop (5 and 6 of them), and passed on the other six::
+
+   4        1517       1517   1582      0    1582  FAIL 1582 bits wrong or unknown
+   5        1517       1517   1582      0    1582  FAIL 1582 bits wrong or unknown
+   SCAN FAIL chain 4, chain 5
