@@ -56,7 +56,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of d501e93
 - The four-state reset check failed on R11's netlist because six scan chains ended on flops without a reset. Stitching now ends every chain on a reset flop, and the check passes on R12's routed netlist (written before the ECO), but not yet on a final netlist.
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
-- The global route stage of R12 built a clock loop in lane 1 and left 274 delay buffers without supplies. Both are fixed in the scripts since, and the ECO stage repairs them on R12's database, but no database of the fixed scripts has been built.
+- The global route stage of R12 built a clock loop in lane 1 and left 274 delay buffers without supplies. Both are fixed in the scripts since, and the ECO stage repairs them on R12's database, but no database of the fixed scripts has been built. On R12's routed netlist the scan shift check fails on the two chains that hold the 11 looped registers.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive: a power-only term of the root wake, a redundant term of the result stage's busy flag and bit 19 of the row counter (R08).
