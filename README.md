@@ -44,7 +44,7 @@ R11 is the first whole `signoff` run, on the routed database that the flow of 51
 | Scan chains | 8, balanced within 1% | 1,516 to 1,517 flops, shift check passes on the routed netlist | own scan check on R11's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of d501e93 with an empty HOME: 6 steps passed, 0 failed, in about 31 minutes at 8 threads beside a sign-off run (24 of them in the flow through placement), against an aim of 20.
+The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of f83423f with an empty HOME: 6 steps passed, 0 failed, in about 26 minutes at 8 threads (23 of them in the flow through placement, beside the scan check of R12), against an aim of 20.
 
 ## Open items
 
