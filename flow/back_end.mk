@@ -38,11 +38,11 @@ $(eval $(call back_end_stage,stitch,$(FLOW_DIR)/place.odb))
 $(eval $(call back_end_stage,cts,$(FLOW_DIR)/stitch.odb constraints/func.sdc flow/scripts/branch_balance.tcl))
 $(eval $(call back_end_stage,shift_hold,$(FLOW_DIR)/cts.odb constraints/shift.sdc))
 $(eval $(call back_end_stage,global_route,$(FLOW_DIR)/shift_hold.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/leaf_balance.tcl))
-$(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb flow/scripts/routed.tcl))
 # ECO_TIMING=0 keeps the ECO to its fixes of connectivity (clock loops, supplies) and skips
-# the leaf balance and timing repair, which took over 20 minutes on extracted parasitics.
+# the hold repair.
 ECO_TIMING ?= 1
-$(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc constraints/shift.sdc flow/scripts/branch_balance.tcl flow/scripts/leaf_balance.tcl,$(ECO_TIMING)))
+$(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/routed.tcl,$(ECO_TIMING)))
 
 # final database, netlist, abstract and parasitics
 # ECO=0 builds it straight from the detailed route, for a first pass whose misses are too

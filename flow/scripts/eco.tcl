@@ -1,14 +1,14 @@
-# Timing ECO on the routed database: hold and setup repair on extracted parasitics
+# ECO on the routed database: connectivity fixes and hold repair on extracted parasitics
 #
 # Global-route parasitics misjudge the clock wires by tens of picoseconds, so the last hold
-# and setup misses are repaired here, on the routed wires, with new cells placed into the
-# filler gaps and only their nets routed again.
+# misses are repaired here, on the routed wires, with new cells placed into the filler gaps
+# and only their nets routed again.
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
 source flow/scripts/clock_report.tcl
 source flow/scripts/branch_balance.tcl
-source flow/scripts/leaf_balance.tcl
+source flow/scripts/routed.tcl
 load_stage route
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
@@ -25,32 +25,27 @@ proc extract_both {} {
   }
 }
 
-# supplies
-# global_connect skips cells marked dont_touch (ODB-0383), and the delay buffers that the
-# global route stage put into the marked tree came to the route stage without supplies
-# (274 cells in R12). Marked cells are released while their supply pins are connected.
-proc connect_supplies {block} {
-  set marked {}
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend marked $inst
-    }
-  }
-  global_connect
-  foreach inst $marked {
-    $inst setDoNotTouch 1
-  }
-  return [llength $marked]
-}
+# supplies (routed.tcl)
 puts "eco: supplies connected with [connect_supplies $block] marked cells released"
+
+# guides
+# The guides that detailed routing left in the database are no start for a second one
+# (routed.tcl), so the global router's guides, as the route stage wrote them, come back
+# first. The incremental global route starts before any net changes, so that it routes
+# every changed net again, with the global route stage's capacities.
+remove_fillers
+puts "eco: [read_route_guides $block $flow_dir/route.guide] guides of the global route read back"
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
 
 # clock loops
 # The leaf balance of R12's global route stage let two late leaves of one branch take their
 # inputs from each other's outputs, which left 11 registers of lane 1 without a clock. A
 # buffer found in such a loop takes its input from the nearest other net of its branch of
-# the tree builder's (the same net name after the level), and the leaf balance below then
-# sets its delay. This comes before extraction, and those nets are routed again.
+# the tree builder's (the same net name after the level), and its delay is timed as it
+# stands. This comes before extraction, and those nets are routed again.
 proc clock_loop_buffers {block} {
   set looped {}
   foreach inst [$block getInsts] {
@@ -102,15 +97,12 @@ foreach inst $looped {
     [format %.1f [to_um [lindex $best 0]]] um away"
 }
 
-# Each mode in turn: func at SS for setup and FF for hold, then shift for its hold paths.
+# The functional mode: SS for setup and FF for hold.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_both
 record_figures eco_before func
-
-remove_fillers
-global_route -start_incremental
 
 # Cells keep their place unless the repair adds or resizes them.
 set before [dict create]
@@ -131,33 +123,18 @@ proc net_pins {block} {
 }
 set pins_before [net_pins $block]
 
-# ECO_TIMING=0 leaves out the leaf balance and the timing repair.
+# Hold repair on the extracted wires
+# ECO_TIMING=0 leaves it out. The leaf balance that R12's ECO ran first took over 18 minutes
+# on extracted parasitics without ending, and setup repair had stalled at the global route
+# stage on the clock-gate enable checks, so the ECO repairs hold only. The repair is bounded
+# by a buffer budget, since it can stall on a few scan inputs and keep adding buffers
+# without gain; running out of budget ends the repair, not the stage.
+# Only the functional mode is repaired here. The shift mode's SDC cannot follow the
+# functional one in a session, since OpenSTA can neither replace nor unset an input delay
+# that has a reference pin, and its hold paths were repaired by the shift_hold stage.
 if {$::env(ECO_TIMING)} {
-  # leaves on the extracted wires
-  # The leaves are balanced once more on the extracted parasitics, with the tree's cells
-  # released meanwhile. The placer runs once first, since insert_buffer needs its grid.
-  set tree_cells [clock_tree_cells {clk pclk}]
-  foreach inst $tree_cells {
-    $inst setDoNotTouch 0
-  }
-  detailed_placement
-  balance_leaves 15.0 $report_dir/clock_leaves_eco.rpt 7
-  set tree_cells [clock_tree_cells {clk pclk}]
-  foreach inst $tree_cells {
-    $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
-  }
-
-  # Hold repair is bounded by a buffer budget, since it can stall on a few scan inputs
-  # and keep adding buffers without gain. Running out of budget ends the repair, not the stage.
-  repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
     puts "eco: func hold repair stopped: $message"
-  }
-
-  read_sdc constraints/shift.sdc
-  set_propagated_clock [all_clocks]
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
-    puts "eco: shift hold repair stopped: $message"
   }
 }
 

@@ -80,8 +80,9 @@ foreach {pass kind} {4 branches 5 leaves 6 leaves} {
   estimate_parasitics -global_routing
 }
 # Clock gates stay free: repair_timing stops with ODB-0370 when it buffers the enable of a
-# gate marked dont_touch.
-global_connect
+# gate marked dont_touch. The supplies of the marked cells are connected at the end of the
+# route stage (routed.tcl): a global_connect here left the estimated parasitics in a state
+# that repair_design refused (EST-0104, first R13 run).
 set tree_cells [clock_tree_cells {clk pclk}]
 foreach inst $tree_cells {
   $inst setDoNotTouch [expr {![is_clock_gate $inst]}]

@@ -1,10 +1,15 @@
 # Detailed route, antenna check, fill
 
 source flow/scripts/common.tcl
+source flow/scripts/routed.tcl
 load_stage global_route 0
 set report_dir $flow_dir/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The global router's guides are kept for the ECO stage, since detailed routing rewrites
+# those in the database.
+puts "route: [write_route_guides [ord::get_db_block] $flow_dir/route.guide] guides written"
 
 # route
 # The layer range comes from set_routing_layers above, since detailed_route no longer takes one.
@@ -25,6 +30,6 @@ write_db $flow_dir/route_unfilled.odb
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                   FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
-global_connect
+puts "route: supplies connected with [connect_supplies [ord::get_db_block]] marked cells released"
 
 save_stage route
