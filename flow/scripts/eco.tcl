@@ -42,10 +42,13 @@ global_route -start_incremental
 
 # clock loops
 # The leaf balance of R12's global route stage let two late leaves of one branch take their
-# inputs from each other's outputs, which left 11 registers of lane 1 without a clock. A
-# buffer found in such a loop takes its input from the nearest other net of its branch of
-# the tree builder's (the same net name after the level), and its delay is timed as it
-# stands. This comes before extraction, and those nets are routed again.
+# inputs from each other's outputs, which left 11 registers of lane 1 without a clock, and
+# in R13 one split leaf buffer took its input from its own output (4 registers of lane 1).
+# A buffer found in such a loop takes its input from the nearest net of its own subtree: the
+# subtree is found through the nearest other buffer that clocks bits of the same RTL
+# registers (the register name up to its bit index), since bits of one register share its
+# enable and so its clock gate, and is walked down from the gate's output, leaving out the
+# loop. Its delay is timed as it stands. This comes before extraction, and those nets are routed again.
 proc clock_loop_buffers {block} {
   set looped {}
   foreach inst [$block getInsts] {
@@ -64,37 +67,97 @@ proc clock_loop_buffers {block} {
   return $looped
 }
 
+# RTL register names, without bit index and cell suffix, of the registers a buffer clocks
+proc clocked_registers {inst} {
+  set names {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [register_clock_pin $iterm]} {
+      set name [[$iterm getInst] getName]
+      regsub {\$_.*$} $name {} name
+      regsub {\\\[\d+\\\]$} $name {} name
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
 set loop_nets {}
 set looped [clock_loop_buffers $block]
-set looped_outputs [lmap inst $looped {[[$inst findITerm Y] getNet] getName}]
+set looped_nets [dict create]
 foreach inst $looped {
-  set output_name [[[$inst findITerm Y] getNet] getName]
-  if {![regexp {^clknet_\d+_\d+__leaf_(.*)$} $output_name -> branch]} {
-    error "eco: clock loop through [$inst getName], whose net $output_name is no leaf of the tree builder"
+  dict set looped_nets [[$inst findITerm Y] getNet] 1
+  dict set looped_nets [[$inst findITerm A] getNet] 1
+}
+foreach inst $looped {
+  set registers [clocked_registers $inst]
+  if {![llength $registers]} {
+    error "eco: clock loop through [$inst getName], which clocks no register"
   }
   lassign [[$inst findITerm A] getAvgXY] found x y
   set best ""
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[lsearch -exact $looped_outputs $name] >= 0} continue
-    set suffix [string range $name end-[expr {[string length $branch] - 1}] end]
-    if {$name ne $branch && !([string match clknet_* $name] && $suffix eq $branch)} continue
-    set driver [driver_iterm $net]
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  foreach other [$block getInsts] {
+    if {[lsearch -exact $looped $other] >= 0} continue
+    if {![string match BUF* [[$other getMaster] getName]]} continue
+    set input [[$other findITerm A] getNet]
+    if {$input eq "NULL" || [dict exists $looped_nets $input]} continue
+    set shared 0
+    foreach name [clocked_registers $other] {
+      if {[lsearch -exact $registers $name] >= 0} {
+        set shared 1
+        break
+      }
+    }
+    if {!$shared} continue
+    lassign [[$other findITerm A] getAvgXY] found other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $input [$other getName]]
     }
   }
   if {$best eq ""} {
-    error "eco: no net above [$inst getName] to break its clock loop"
+    error "eco: no buffer beside [$inst getName] clocks its registers ([join $registers {, }])"
+  }
+  # That buffer names the subtree; the net of the subtree whose driver is nearest is taken.
+  set net [lindex $best 1]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {![dict exists $looped_nets $current]} {
+      set driver [driver_iterm $current]
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $current [[$driver getInst] getName]]
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![string match BUF* [[$load getMaster] getName]] || [lsearch -exact $looped $load] >= 0} continue
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
   }
   lappend loop_nets [[$inst findITerm A] getNet] [lindex $best 1]
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect [lindex $best 1]
-  puts "eco: [$inst getName] taken out of a clock loop onto [[lindex $best 1] getName],\
-    [format %.1f [to_um [lindex $best 0]]] um away"
+  puts "eco: [$inst getName] taken out of a clock loop onto [[lindex $best 1] getName], the\
+    output of [lindex $best 2] [format %.1f [to_um [lindex $best 0]]] um away, for\
+    [join $registers {, }]"
 }
 
 # The functional mode: SS for setup and FF for hold.
