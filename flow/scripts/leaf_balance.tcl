@@ -33,6 +33,21 @@ proc leaf_table {} {
   return [list $table $all_mean]
 }
 
+# whether a net lies below a buffer's output, following the drivers up through buffers
+proc below_buffer {net buffer} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    if {[$driver getInst] eq $buffer} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc balance_leaves {tolerance report pass} {
   set block [ord::get_db_block]
   lassign [leaf_table] table all_mean
@@ -62,8 +77,9 @@ proc balance_leaves {tolerance report pass} {
     }
   }
 
-  # A leaf never takes its input from a leaf's output: two late leaves did so from each
-  # other in R12 and left their registers in a loop without a clock.
+  # A leaf never takes its input from a leaf's output, nor from any net below its own
+  # output: two late leaves did so from each other in R12, and a split leaf from its own
+  # output in R13, and left their registers in a loop without a clock.
   set leaf_outputs [dict create]
   foreach leaf [dict keys $table] {
     dict set leaf_outputs [[[$block findInst $leaf] findITerm Y] getNet] getName] 1
@@ -83,7 +99,7 @@ proc balance_leaves {tolerance report pass} {
     set best ""
     foreach candidate [dict get $regions [$root getName]] {
       lassign $candidate net arrival x y
-      if {[dict exists $leaf_outputs [$net getName]]} continue
+      if {[dict exists $leaf_outputs [$net getName]] || [below_buffer $net $inst]} continue
       set distance [to_um [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
       if {$distance > 60} continue
       set score [expr {abs($arrival + 0.2 * $distance - $want)}]
