@@ -158,3 +158,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0 (router)
      - 10,036
      - ``r12_clock_leaves_and_grid.rst``
+   * - R13
+     - 02dc34a (ECO=0)
+     - whole sign-off run, SIGNOFF FAIL (clock loop); ECO stopped
+     - -298.4
+     - -68,820
+     - -72.2
+     - 0
+     - 0 judged
+     - 10,035
+     - ``r13_route_guides_and_loop.rst``

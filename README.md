@@ -14,52 +14,57 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 **The design is not signed off.**
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
 The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
-The back end of the frozen RTL ran through scan stitching, the clock tree and global and detailed routing to a final database, GDS and views, without the routed ECO stage.
-The whole `signoff` run on it (R11) ends `SIGNOFF OPEN`: 25 checks pass, and ir, slack, clocks and electrical are open.
-A second pass (R12) rebuilt the grid with M8 and M9 filled, a clock tree with repaired leaves and a second balance on global routes, and reached detailed routing with no violations and hold at -80.0 ps (from -174.4) on extracted wires, while setup stayed at -274.8 ps.
-Its ECO stage did not complete, so R12 has no final database or sign-off run, and every sign-off figure below is still R11's.
+The latest layout (R13, built by 02dc34a with `ECO=0`) went through global and detailed routing with no violations to a final database, GDS and views, and through a whole `signoff` run, which ends `SIGNOFF FAIL`.
+Its final database holds a clock loop: a split leaf buffer of lane 1 takes its input from its own output, so four registers have no clock.
+That one fault fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR, so R13 has no power or IR figure.
+The leaf balance and the ECO stage are fixed since, but no database has been built with them.
+The ECO stage has still never completed: its detailed route beside the existing wires diverged to millions of violations (R13).
 Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
 
 ## Targets
 
-R11 is the first whole `signoff` run, on the routed database that the flow of 511c3b9 built from the frozen RTL without the routed ECO (`ECO=0`).
+R13 is the latest whole `signoff` run; R11 was the first.
+Figures that R13 could not measure are R11's or R12's, as named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -255.8 ps in func (1,010 endpoints), -33.6 ps at TT; -274.8 ps routed with extracted parasitics before the ECO (1,432 endpoints) | R11; R12 at 2794c0c |
-| Hold at FF | >= 0 | -174.4 ps func (940 endpoints), -183.4 ps shift (953); -80.0 ps func routed with extracted parasitics before the ECO (1,020 endpoints) | R11; R12 at 2794c0c |
-| Slew | Liberty's limit (320 ps) | 735 pins over at SS, worst 671 ps | R11 |
-| Cells | about 48,000 (estimate) | 57,467 after synthesis with LANES = 8, 65,173 routed | R08 at 56bb2b5, own netlist check on R11's netlist |
+| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -298.4 ps in func (1,122 endpoints), -56.4 ps at TT (33) | R13 at 02dc34a (ECO=0) |
+| Hold at FF | >= 0 | -72.2 ps func (956 endpoints), -72.2 ps shift (994); -57.0 ps func at SS (280) | R13 at 02dc34a (ECO=0) |
+| Slew | Liberty's limit (320 ps) | 526 pins over at SS, worst 613 ps | R13 at 02dc34a (ECO=0) |
+| Clock-pin slew | 60 ps | 505 of 12,115 pins over at TT, worst 274 ps | R13 at 02dc34a (ECO=0) |
+| Port register skew | 44.4 ps | 51.3 ps at SS, 45.7 at TT, 64.3 at FF (6, 1 and 172 of 568 registers over) | R13 at 02dc34a (ECO=0) |
+| Cells | about 48,000 (estimate) | 57,467 after synthesis with LANES = 8, 65,715 routed | R08 at 56bb2b5, R13 |
 | Outline | 4:1 from 52% utilization | core 441.342 x 110.160 um, die 445.662 x 114.480 um | floorplan of 56bb2b5 |
-| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations | R10 |
+| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations | R13 |
 | SLVT cells | <= 25% | 10.6% routed | own netlist check on R11's netlist |
 | Static IR drop at workload power | <= 2.4% | 5.74% on VDD, 4.51% on VSS; 2.71% and 2.86% on the same database with feed points along the straps under each bump; the filled M8 and M9 not yet measured | R11; `signoff --only ir` in R12 |
 | Idle standard-cell power | <= 15% of workload | 7.1% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
 | Stream standard-cell power | <= 40% of workload | 46.3% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
 | Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | own netlist check on R11's netlist |
-| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` in R11 |
-| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` in R11 |
-| Testbench, coverage, mutants | pass | pass: 12 runs; lines 99.7%, branches 96.9%; 28 of 30 and 19 of 20 mutants caught | R11 |
-| Gate-level simulation | pass | pass on the synthesized and the routed netlist | R11 |
-| Scan chains | 8, balanced within 1% | 1,516 to 1,517 flops, shift check passes on the routed netlist | own scan check on R11's netlist |
+| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` in R13 |
+| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` in R13 |
+| Testbench, coverage, mutants | pass | pass: 12 runs; lines 99.7%, branches 96.9%; 28 of 30 and 19 of 20 mutants caught | R13 |
+| Gate-level simulation | pass | pass on the synthesized netlist; the routed netlist's bench does not build (clock loop) | R13 |
+| Scan chains | 8, balanced within 1% | 1,516 to 1,517 flops; shift check passes on seven chains of R13's final netlist and fails on chain 1 (clock loop) | own scan check on R13's netlist |
+| Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
 The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of f83423f with an empty HOME: 6 steps passed, 0 failed, in about 26 minutes at 8 threads (23 of them in the flow through placement, beside the scan check of R12), against an aim of 20.
 
 ## Open items
 
-- Setup after routing: -274.8 ps in R12, almost all on the enable checks of clock gates whose clock pins sit 150 to 220 ps above their registers (lane gates of lane 1 worst). Repair at global route stops at -181 ps there. The gates need to drive shallower subtrees, or to be cloned nearer their registers.
-- Hold after routing: -80.0 ps in R12 (-174.4 ps in R11), with 206 ps of register skew on global routes after the second balance. Hold repair on the routed wires has never run, because the ECO stage has not completed: its detailed route stops with a segmentation fault after thousands of connectivity breaks on nets it did not touch (R12).
-- R11's leaf nets reached 88 fF and 620 ps of clock slew (clock-slew, pulse-width and electrical items). The tree stage now cuts wide leaves, but no sign-off run has measured the clock items since.
-- Port registers are up to 49 to 75 ps from the mean clock arrival, against 44.4 ps (R11).
-- Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured.
-- The four-state reset check failed on R11's netlist because six scan chains ended on flops without a reset. Stitching now ends every chain on a reset flop, and the check passes on R12's routed netlist (written before the ECO), but not yet on a final netlist.
+- Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree, but neither has been through a build.
+- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. A trial that destroys every signal wire and routes the whole block again was started (R13).
+- Setup after routing: -298.4 ps in R13, on clock-gate enable checks. The worst start from free-running registers that hang below a chain of 15 delay buffers and a two-level tree with 261 ps of clock slew, clocked 389 ps after the gate they feed. They need leaves of their own, and the gates need to sit nearer their registers' arrival. Repair at global route stops at -180 ps there, and legalizing its cells costs another 80 ps.
+- Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires.
+- Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.
+- Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured (R13's activity simulation does not build).
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
-- The global route stage of R12 built a clock loop in lane 1 and left 274 delay buffers without supplies. Both are fixed in the scripts since, and the ECO stage repairs them on R12's database, but no database of the fixed scripts has been built. On R12's routed netlist the scan shift check fails on the two chains that hold the 11 looped registers.
+- A random-stimulus probe of the RTL (not part of the bench) tripped the assertion "The queue loads only an empty slot" in `mor_lane.sv`: a refill for lane 3 was granted in the cycle in which an APB write cleared that lane's bit in `LANE_ENABLE`, and two cycles later the event was loaded after `slot_free` had fallen. The slot was empty, so the assertion may be too strict, but what becomes of that event was not checked. The interface lets a lane be disabled while it holds events, so this needs a decision on the RTL.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
-- Three mutants survive: a power-only term of the root wake, a redundant term of the result stage's busy flag and bit 19 of the row counter (R08).
+- Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
 
 ## Tools
 

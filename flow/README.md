@@ -42,17 +42,19 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | clock tree, leaf repair, branch balance, macro taps, repair | `cts.tcl`, `branch_balance.tcl` | `cts.odb`, `reports/clock_*.rpt` |
 | test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
-| detailed route, fill | `route.tcl` | `route.odb` |
-| clock loop and supply fixes, leaf balance and timing repair on the routed wires (`ECO_TIMING=0` keeps only the fixes) | `eco.tcl` | `eco.odb` |
+| detailed route (guides kept in `route.guide`), fill, supplies of marked cells | `route.tcl`, `routed.tcl` | `route.odb` |
+| clock loop and supply fixes, functional hold repair on the extracted wires (`ECO_TIMING=0` keeps only the fixes) | `eco.tcl`, `routed.tcl` | `eco.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
 | timing figures per stage and mode | `stage_report.tcl` | `reports/figures/` |
 
 The back end has run at 8 threads up to the clock tree stages and at 14 threads from global
-routing on, so runs repeat exactly only at those counts. The ECO stage has not yet completed
-(R12): its detailed route stopped with a segmentation fault after connectivity breaks on
-nets that it had not changed.
+routing on, so runs repeat exactly only at those counts. The ECO stage has not yet completed.
+In R12 its detailed route crashed on the guides that the route stage's detailed route had
+left in the database; the guides now come back from `route.guide`. In R13 its detailed
+route beside the existing wires diverged (2.6 million violations in the first iteration),
+so `ECO=0` builds the final database from the detailed route.
 
 ## Synthesis
 
