@@ -1,8 +1,8 @@
 # ECO on the routed database: connectivity fixes and hold repair on extracted parasitics
 #
 # Global-route parasitics misjudge the clock wires by tens of picoseconds, so the last hold
-# misses are repaired here, on the routed wires, with new cells placed into the filler gaps
-# and only their nets routed again.
+# misses are repaired here, on the routed wires, with new cells placed into the filler gaps.
+# The changed nets get new global routes, and the whole block is then detailed-routed again.
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
@@ -245,8 +245,18 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
+# Detailed routing beside the old wires gave millions of violations (R13), so every signal
+# wire goes and the router starts again from the guides.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of all $destroyed routed signal nets destroyed"
 
-# route the changed nets
+# detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
