@@ -48,7 +48,7 @@ Detailed route and guides
 
 Detailed routing reached no violations in 55 minutes (peak 16.3 GB).
 Before it starts, the stage now writes the global router's 787,074 guides to ``route.guide``.
-R12's ECO had read back the guides that detailed routing leaves in the database, which are no longer whole (net ``_00002_`` kept two islands 5 um apart), and crashed after thousands of "pin not visited" messages.
+R12's ECO had read back the guides that detailed routing leaves in the database and crashed after thousands of "pin not visited" messages.
 With the file's guides read back, no such message came.
 
 The ECO's detailed route
@@ -67,7 +67,26 @@ Its detailed route, beside the wires of the other nets, then grew violations in 
 
 A trial on R12's database that ran a full global route first had shown the same (2.0 million at 70%), with the router reporting ``Routed nets: 0`` because every net already had wires.
 Detailed routing in this OpenROAD does not route a few nets beside existing wires here.
-A trial that destroys every signal wire after the ECO's changes and routes the whole block again from the guides was started on R13's database at 6 threads; its outcome is given below.
+A trial that destroys every signal wire after the ECO's changes (63,973 nets) and routes the whole block again from the guides then ran on R13's database at 6 threads, and the ECO stage now does the same (commit 3c7e523).
+It converged, but more slowly than the route stage, and was stopped at the end of the session before it finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route stage (14 threads)
+     - ECO trial (6 threads)
+   * - 0
+     - 25,859
+     - 36,622 (25 minutes)
+   * - 1
+     - 4,745
+     - 13,994
+   * - 2
+     - 4,257
+     - 12,419
+
+The route stage reached no violations in its 9th iteration, so the trial's database, and a final database with hold repaired, are still to come.
 
 The clock loop
 --------------

@@ -18,7 +18,7 @@ The latest layout (R13, built by 02dc34a with `ECO=0`) went through global and d
 Its final database holds a clock loop: a split leaf buffer of lane 1 takes its input from its own output, so four registers have no clock.
 That one fault fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR, so R13 has no power or IR figure.
 The leaf balance and the ECO stage are fixed since, but no database has been built with them.
-The ECO stage has still never completed: its detailed route beside the existing wires diverged to millions of violations (R13).
+The ECO stage has still never completed: its detailed route beside the existing wires diverged to millions of violations, and a trial that routes the whole block again was still converging when stopped (R13).
 Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
 
 ## Targets
@@ -49,12 +49,12 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of f83423f with an empty HOME: 6 steps passed, 0 failed, in about 26 minutes at 8 threads (23 of them in the flow through placement, beside the scan check of R12), against an aim of 20.
+The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of e3704b8 with an empty HOME: 6 steps passed, 0 failed, in 1,509 s (about 25 minutes) at 8 threads, beside the ECO trial of R13, against an aim of 20.
 
 ## Open items
 
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree, but neither has been through a build.
-- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. A trial that destroys every signal wire and routes the whole block again was started (R13).
+- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. The stage now destroys every signal wire and routes the whole block again; a trial of that on R13's database went from 36,622 to 12,419 violations in three iterations at 6 threads and was stopped unfinished (R13).
 - Setup after routing: -298.4 ps in R13, on clock-gate enable checks. The worst start from free-running registers that hang below a chain of 15 delay buffers and a two-level tree with 261 ps of clock slew, clocked 389 ps after the gate they feed. They need leaves of their own, and the gates need to sit nearer their registers' arrival. Repair at global route stops at -180 ps there, and legalizing its cells costs another 80 ps.
 - Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires.
 - Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.

@@ -43,7 +43,7 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route (guides kept in `route.guide`), fill, supplies of marked cells | `route.tcl`, `routed.tcl` | `route.odb` |
-| clock loop and supply fixes, functional hold repair on the extracted wires (`ECO_TIMING=0` keeps only the fixes) | `eco.tcl`, `routed.tcl` | `eco.odb` |
+| clock loop and supply fixes, functional hold repair on the extracted wires (`ECO_TIMING=0` keeps only the fixes), detailed route of the whole block | `eco.tcl`, `routed.tcl` | `eco.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
@@ -54,7 +54,8 @@ routing on, so runs repeat exactly only at those counts. The ECO stage has not y
 In R12 its detailed route crashed on the guides that the route stage's detailed route had
 left in the database; the guides now come back from `route.guide`. In R13 its detailed
 route beside the existing wires diverged (2.6 million violations in the first iteration),
-so `ECO=0` builds the final database from the detailed route.
+so the stage now destroys every signal wire and routes the whole block again, and R13's
+final database came from the detailed route (`ECO=0`).
 
 ## Synthesis
 
