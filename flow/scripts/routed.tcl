@@ -1,4 +1,4 @@
-# Helpers of the route and ECO stages: supply connections and the route guides
+# Supply connections and route guides, shared by the route and ECO stages
 
 # supplies
 # global_connect skips cells marked dont_touch (ODB-0383), and the delay buffers that the
