@@ -54,7 +54,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of e3704b8
 ## Open items
 
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree, but neither has been through a build.
-- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. The stage now destroys every signal wire and routes the whole block again; a trial of that on R13's database went from 36,622 to 12,419 violations in three iterations at 6 threads and was stopped unfinished (R13).
+- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. The stage now destroys every signal wire and routes the whole block again; a trial of that on R13's database went from 36,622 to 8,540 violations in four iterations at 6 threads, where the route stage had 348, and was stopped unfinished (R13).
 - Setup after routing: -298.4 ps in R13, on clock-gate enable checks. The worst start from free-running registers that hang below a chain of 15 delay buffers and a two-level tree with 261 ps of clock slew, clocked 389 ps after the gate they feed. They need leaves of their own, and the gates need to sit nearer their registers' arrival. Repair at global route stops at -180 ps there, and legalizing its cells costs another 80 ps.
 - Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires.
 - Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.
