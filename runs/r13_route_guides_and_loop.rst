@@ -68,7 +68,7 @@ Its detailed route, beside the wires of the other nets, then grew violations in 
 A trial on R12's database that ran a full global route first had shown the same (2.0 million at 70%), with the router reporting ``Routed nets: 0`` because every net already had wires.
 Detailed routing in this OpenROAD does not route a few nets beside existing wires here.
 A trial that destroys every signal wire after the ECO's changes (63,973 nets) and routes the whole block again from the guides then ran on R13's database at 6 threads, and the ECO stage now does the same (commit 3c7e523).
-It converged, but more slowly than the route stage, and was stopped after four iterations (110 minutes) without finishing:
+It converged, but more slowly than the route stage, and was stopped after four iterations without finishing:
 
 .. list-table::
    :header-rows: 1
