@@ -196,6 +196,12 @@ set pins_before [net_pins $block]
 # functional one in a session, since OpenSTA can neither replace nor unset an input delay
 # that has a reference pin, and its hold paths were repaired by the shift_hold stage.
 if {$::env(ECO_TIMING)} {
+  # Slew and load limits first: R13's routed wires left 526 pins over 320 ps at SS, on
+  # nets that the global route stage's repair had judged by estimates.
+  if {[catch {repair_design -verbose} message]} {
+    puts "eco: design repair stopped: $message"
+  }
+  record_figures eco_design func
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
     puts "eco: func hold repair stopped: $message"
   }

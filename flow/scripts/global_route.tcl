@@ -70,6 +70,8 @@ detailed_placement
 foreach {pass kind} {4 branches 5 leaves 6 leaves} {
   global_route -start_incremental
   if {$kind eq "branches"} {
+    lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
+    trim_ungated_chains {clk clk_root} $all_mean
     balance_branches u_clock_reset.u_root_gate.u_cell 12.0 \
       $report_dir/clock_branches_$pass.rpt $pass
   } else {
@@ -99,6 +101,16 @@ estimate_parasitics -global_routing
 
 # Hold is left to the ECO on the routed wires. Here it stalled twice on scan inputs whose
 # capture flops hang far from their leaf buffers, adding buffers without gain (R06, R10).
+repair_timing -setup -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+record_figures grt_legalized func
+
+# Legalizing the repair's cells took back 80 ps of its gain in R12 and R13, since they
+# stand where the repair put them only roughly. A second round works on the legal
+# placement and changes far fewer cells.
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
