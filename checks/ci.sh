@@ -29,6 +29,7 @@ step floorplan make check-floorplan THREADS=$threads
 step early make early THREADS=$threads
 step xcheck make xcheck
 step netlist make netlist-check
+step random tb/run_random.sh 100000 1 2 3 4
 wait $function_job
 
 echo
@@ -40,4 +41,4 @@ for name in $(awk '$2 == "FAIL" {print $1}' "$out/steps.txt"); do
   tail -15 "$out/$name.log"
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]

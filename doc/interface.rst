@@ -231,6 +231,8 @@ A result of a 64-byte match leaves at most 140 cycles after its event is accepte
 A long scan holds every later result: a full window with the stream stopped takes up to 32,768 steps.
 
 An event of a lane that is disabled in ``LANE_ENABLE`` waits in its queue until the lane is enabled.
+A refill that was already under way when the enable fell still reaches the lane, and that event then waits in the lane's next-event slot instead.
+An event that is in the slot when the lane is disabled waits there as well, and a scan that is running goes on to its result.
 
 ``res_valid`` stays high with its data unchanged until ``res_ready`` is seen.
 While ``res_ready`` is low, lanes go on scanning until the reorder buffer is full.
@@ -325,7 +327,8 @@ Every register is reset by the core reset, and the lane tables are not.
      - 15:0 events that failed the flow tag check, wrapping
 
 A ``TABLE_COMMAND`` write is refused with ``PSLVERR`` and does nothing when the selected lane is 8 or more, or is enabled, or is not idle.
-A lane is idle when it has no event in its scan, its next-event slot or its result register, and no row read outstanding.
+An enabled lane is idle when it has no event in its scan, its next-event slot or its result register, and no row read outstanding.
+A disabled lane is idle when it has no event in its scan or its result register, so that its table can be loaded while an event waits in its slot.
 
 Access timing
 ~~~~~~~~~~~~~

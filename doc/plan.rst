@@ -292,6 +292,10 @@ The die adds 2.16 um on every side.
 
 The RTL is frozen at commit 56bb2b5, the commit that added the observe points.
 Any later RTL change needs a reason from a report, a review or a failing test.
+One such change followed, for a failing test.
+The random bench found a refill that reached lane 3 in the cycle in which its enable fell, and the lane, holding that event in its slot, could then never read as idle, so its table could not be loaded until it was enabled again.
+A disabled lane now reads as idle with an event waiting in its slot (``mor_lane.sv``), and the directed run ``lane_disable`` checks it.
+The change adds one multiplexer in front of a flop, so the outline stands.
 Synthesis of the frozen RTL gives 7,725 um2 of standard cells, so at 52% the core is 441.342 by 110.160 um (48,618 um2, aspect 4.01) and the die 445.662 by 114.480 um (51,019 um2).
 This is the outline that goes into the limits at the freeze.
 

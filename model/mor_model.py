@@ -31,6 +31,11 @@ class Table:
         assert len(entries) == 16 and all(0 <= e < 256 for e in entries)
         self.rows[row] = list(entries)
 
+    def copy(self):
+        other = Table()
+        other.rows = {row: list(entries) for row, entries in self.rows.items()}
+        return other
+
     def word(self, row):
         return sum(e << (8 * n) for n, e in enumerate(self.rows[row]))
 

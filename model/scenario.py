@@ -33,6 +33,7 @@ OP_RES_READY = 0x06
 OP_APB_WRITE = 0x10
 OP_APB_READ = 0x11
 OP_APB_READ_EITHER = 0x12
+OP_APB_POLL = 0x13
 OP_CORE_RESET = 0x20
 OP_APB_RESET = 0x21
 OP_TABLE_RESET = 0x22
@@ -109,7 +110,7 @@ class Scenario:
 
     # event program
     def event(self, rule, group, end, flow=None, wait_rows=None, wait_results=0,
-              result_class=0, idle=0, settled=False):
+              result_class=0, idle=0, settled=False, table=None):
         epoch = self.epoch
         end_row = end // ROW_BYTES
         if flow is None:
@@ -119,8 +120,14 @@ class Scenario:
             wait_rows = end_row + 1
         epoch.events.append(dict(event=Event(rule, group, end, flow), wait_rows=wait_rows,
                                  wait_results=wait_results, result_class=result_class,
-                                 idle=idle, settled=settled))
+                                 idle=idle, settled=settled, table=table))
         return len(epoch.events) - 1
+
+    def table_of(self, entry):
+        """The table an event is scanned with, its group's last one unless it was pinned."""
+        if entry["table"] is not None:
+            return entry["table"]
+        return self.tables[entry["event"].group]
 
     # control program
     def op(self, code, arg=0, d0=0, d1=0, d2=0):
@@ -141,6 +148,10 @@ class Scenario:
     def apb_read(self, addr, expect, mask=MASK32, error=False, any_error=False):
         arg = addr | (A_ERROR if error else 0) | (A_ERROR_ANY if any_error else 0)
         self.op(OP_APB_READ, arg, expect & mask, mask)
+
+    def apb_poll(self, addr, expect, mask, cycles):
+        """Reads addr until the masked value is expect, failing after `cycles` clk cycles."""
+        self.op(OP_APB_POLL, addr, expect & mask, mask, cycles)
 
     def core_reset(self, cycles=8, new_epoch=True):
         self.op(OP_CORE_RESET, cycles | (A_NEW_EPOCH if new_epoch else 0))
@@ -202,11 +213,11 @@ class Scenario:
             if entry["result_class"] & C_EITHER:
                 # the bench also takes a result flagged at its end for these
                 fresh = end_row + 1
-                results.append(resolve(history, self.tables[event.group], event,
+                results.append(resolve(history, self.table_of(entry), event,
                                        fresh, fresh, fresh, fresh))
                 continue
             try:
-                result = resolve(history, self.tables[event.group], event,
+                result = resolve(history, self.table_of(entry), event,
                                  leave_floor, max(leave_floor, leave_high),
                                  leave_floor, max(leave_floor, write_high))
             except TimingDependent as problem:
@@ -221,7 +232,7 @@ class Scenario:
         for entry in epoch.events:
             event = entry["event"]
             end_row = event.end // ROW_BYTES
-            result = resolve(epoch.history, self.tables[event.group], event,
+            result = resolve(epoch.history, self.table_of(entry), event,
                              end_row + 1, end_row + 1, end_row + 1, end_row + 1)
             rows.append(result.oldest_row)
         return rows

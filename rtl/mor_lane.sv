@@ -435,6 +435,12 @@ module mor_lane #(
 
   assign lane_work_next = scan_active_next[0] | slot_valid_next[0] | result_valid_next[0] | (row_request & ~row_grant) | need_older | need_first | need_second | (|(buffer_waiting & ~response_to));
 
+  // A disabled lane reads as idle with an event parked in its slot, which a refill in flight can load after the enable falls.
+  // That event waits for the enable, and the table is free to load meanwhile, since only a scan reads it.
+  logic lane_idle_next;
+
+  assign lane_idle_next = lane_enable ? ~lane_work_next : ~(scan_active_next[0] | result_valid_next[0]);
+
   // Request flag
   logic row_request_next;
 
@@ -488,7 +494,7 @@ module mor_lane #(
       second_held <= second_held_next[accept];
       table_capture <= table_read;
       lane_busy <= lane_work_next | table_read;
-      lane_idle <= ~lane_work_next;
+      lane_idle <= lane_idle_next;
     end
   end
 
@@ -632,7 +638,7 @@ module mor_lane #(
   assert property (@(posedge clk_root) disable iff (core_reset) ~response_valid | buffer_waiting[response_buffer]);
 
   // The queue loads only an empty slot.
-  assert property (@(posedge clk_root) disable iff (core_reset) ~slot_load | slot_free);
+  assert property (@(posedge clk_root) disable iff (core_reset) ~slot_load | ~slot_valid);
 
   // Table access comes only while no scan runs or starts.
   assert property (@(posedge clk_root) disable iff (core_reset) ~table_access | (~scan_active & ~plan_restart));

@@ -22,6 +22,7 @@ module kenilworth_mor_tb;
   localparam int OP_WAIT_EVENTS = 'h03, OP_WAIT_CYCLES = 'h04, OP_START_TRAFFIC = 'h05;
   localparam int OP_RES_READY = 'h06;
   localparam int OP_APB_WRITE = 'h10, OP_APB_READ = 'h11, OP_APB_READ_EITHER = 'h12;
+  localparam int OP_APB_POLL = 'h13;
   localparam int OP_CORE_RESET = 'h20, OP_APB_RESET = 'h21, OP_TABLE_RESET = 'h22;
   localparam int OP_CHECK_EVENTS = 'h30, OP_CHECK_RESULTS = 'h31, OP_CHECK_QUIET = 'h33;
 
@@ -141,6 +142,7 @@ module kenilworth_mor_tb;
   int unsigned interval_first, interval_last, interval_count;
   int unsigned either_exact, either_flagged;
   int unsigned max_apb_cycles;
+  int unsigned max_poll_cycles, poll_count;
   int unsigned trials_refused, trials_before, trials_across;
 
   // APB state
@@ -574,6 +576,7 @@ module kenilworth_mor_tb;
     logic [31:0] d0, d1, d2, read_data;
     bit error;
     int pc;
+    int unsigned poll_start;
     pc = 0;
     forever begin
       entry = ctrl_mem[pc];
@@ -614,6 +617,18 @@ module kenilworth_mor_tb;
           else if (arg[18] && !last_table_error && read_data != d1)
             fail($sformatf("table write answered without PSLVERR left %h, expected %h",
                            read_data, d1));
+        end
+        OP_APB_POLL: begin
+          poll_start = cycle;
+          do begin
+            apb_access(1'b0, arg[11:0], 32'h0, read_data, error, 1'b1);
+            apb_check(arg[11:0], error, arg);
+          end while ((read_data & d1) != d0 && cycle - poll_start <= d2);
+          if ((read_data & d1) != d0 || cycle - poll_start > d2)
+            fail($sformatf("poll of %h read %h after %0d cycles, expected %h under mask %h within %0d",
+                           arg[11:0], read_data, cycle - poll_start, d0, d1, d2));
+          poll_count++;
+          if (cycle - poll_start > max_poll_cycles) max_poll_cycles = cycle - poll_start;
         end
         OP_CORE_RESET: begin
           core_reset_epoch = arg[23];
@@ -683,6 +698,8 @@ module kenilworth_mor_tb;
     either_exact = 0;
     either_flagged = 0;
     max_apb_cycles = 0;
+    max_poll_cycles = 0;
+    poll_count = 0;
     trials_refused = 0;
     trials_before = 0;
     trials_across = 0;
@@ -763,6 +780,7 @@ module kenilworth_mor_tb;
     $display("stream refused %0d, stream held by its gates %0d, events refused %0d cycles",
              stream_stalls, stream_held, event_stalls);
     $display("longest APB access %0d pclk cycles", max_apb_cycles);
+    if (poll_count > 0) $display("longest register poll %0d cycles", max_poll_cycles);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

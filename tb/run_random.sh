@@ -7,7 +7,7 @@ mkdir -p "$out"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module random_tb -Mdir "$out/obj" -o random_tb \
   tb/random_tb.sv rtl/*.sv macros/fakeram_256x128.v macros/fakeram_256x64.v \
-  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/build.log" 2>&1 \
+  "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 cycles=${1:-100000}
 [ $# -gt 0 ] && shift

@@ -13,6 +13,7 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 
 **The design is not signed off.**
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
+One has followed since: a disabled lane reads as idle with an event parked in its slot, for the random bench's failing seed (see the open items). No layout has been built from it yet, so every layout figure below is from the RTL of 56bb2b5.
 The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
 The latest layout (R13, built by 02dc34a with `ECO=0`) went through global and detailed routing with no violations to a final database, GDS and views, and through a whole `signoff` run, which ends `SIGNOFF FAIL`.
 Its final database holds a clock loop: a split leaf buffer of lane 1 takes its input from its own output, so four registers have no clock.
@@ -61,7 +62,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of e3704b8
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured (R13's activity simulation does not build).
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
-- The random bench (`tb/run_random.sh`, not part of CI) fails on the RTL from seed 1: the assertion "The queue loads only an empty slot" in `mor_lane.sv` fires at 48,852 ns, while seeds 2 to 5 pass 100,000 cycles. A refill for lane 3 was granted in the cycle in which an APB write cleared that lane's bit in `LANE_ENABLE`, and two cycles later the event was loaded after `slot_free` had fallen. The slot was empty, so the assertion may be too strict, but what becomes of that event was not checked. The interface lets a lane be disabled while it holds events, so this needs a decision on the RTL.
+- The random bench (`tb/run_random.sh`) failed from seed 1 on the frozen RTL: the assertion "The queue loads only an empty slot" in `mor_lane.sv` fired at 48,852 ns. A refill for lane 3 was granted in the cycle in which an APB write cleared that lane's enable, and the event reached the slot after `slot_free` had fallen. The lane then held the event and could never read as idle, so `TABLE_COMMAND` was refused until the lane was enabled again. A disabled lane now reads as idle with an event in its slot, the assertion checks the slot itself, and `doc/interface.rst` says where such an event waits. Seeds 1 to 12 pass 100,000 cycles, CI runs seeds 1 to 4, and the directed run `lane_disable` fails on the frozen RTL (the lane's idle bit never comes within 2,256 cycles) and passes now. The refill race itself is hit only by the random bench, and no layout has this change yet.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
@@ -76,9 +77,9 @@ Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: the function checks of `signoff` (lock, design, bench, coverage, mutants) beside the flow through placement, then the floorplan check, `signoff --early` on the placed database, the four-state reset check and the netlist check |
+| `make ci` | The test command of CI: the function checks of `signoff` (lock, design, bench, coverage, mutants) beside the flow through placement, then the floorplan check, `signoff --early` on the placed database, the four-state reset check, the netlist check and the random bench from seeds 1 to 4 |
 | `make bench` | All testbench runs in Verilator |
-| `tb/run_random.sh [cycles] [seed ...]` | Random traffic, APB writes and core resets against the RTL's assertions (fails from seed 1, see the open items) |
+| `tb/run_random.sh [cycles] [seed ...]` | Random traffic, APB writes and core resets against the RTL's assertions |
 | `make place` | Synthesis, floorplan, power grid, taps, scan flop swap and placement |
 | `make back-end` | Scan stitching, clock tree, routing, the final database, GDS and views |
 | `make signoff` | Everything from a clean checkout, then the whole `signoff` run and our own checks |
