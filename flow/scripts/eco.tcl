@@ -2,7 +2,7 @@
 #
 # Global-route parasitics misjudge the clock wires by tens of picoseconds, so the last hold
 # misses are repaired here, on the routed wires, with new cells placed into the filler gaps.
-# The changed nets get new global routes, and the whole block is then detailed-routed again.
+# The whole block is then routed again, globally and in detail.
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
@@ -28,17 +28,8 @@ proc extract_both {} {
 # supplies (routed.tcl)
 puts "eco: supplies connected with [connect_supplies $block] marked cells released"
 
-# guides
-# The guides that detailed routing left in the database are no start for a second one
-# (routed.tcl), so the global router's guides, as the route stage wrote them, come back
-# first. The incremental global route starts before any net changes, so that it routes
-# every changed net again, with the global route stage's capacities.
+# Fillers make way for the repair's cells, and come back after routing.
 remove_fillers
-puts "eco: [read_route_guides $block $flow_dir/route.guide] guides of the global route read back"
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental
 
 # clock loops
 # The leaf balance of R12's global route stage let two late leaves of one branch take their
@@ -48,7 +39,7 @@ global_route -start_incremental
 # subtree is found through the nearest other buffer that clocks bits of the same RTL
 # registers (the register name up to its bit index), since bits of one register share its
 # enable and so its clock gate, and is walked down from the gate's output, leaving out the
-# loop. Its delay is timed as it stands. This comes before extraction, and those nets are routed again.
+# loop. Its delay is timed as it stands. This comes before extraction.
 proc clock_loop_buffers {block} {
   set looped {}
   foreach inst [$block getInsts] {
@@ -222,8 +213,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized or moved cell, and of every net whose pins
-# changed, are routed again.
+# changed nets
+# Every net on a new, resized or moved cell, and every net whose pins changed, is counted
+# for the log.
 set touched [dict create]
 foreach net $loop_nets {
   dict set touched [$net getName] $net
@@ -244,15 +236,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-# Detailed routing beside the old wires gave millions of violations (R13), so every signal
-# wire goes and the router starts again from the guides.
+puts "eco: [dict size $touched] nets changed"
+
+# routes
+# Every signal wire goes and the whole block is routed again, globally and then in detail.
+# Detailed routing beside the old wires gave millions of violations (R13). Routing all nets
+# again from the route stage's guides, with an incremental global route of the changed nets
+# on top, still stood at 8,540 violations after four iterations, with shorts up to M6, so
+# the global route now starts afresh on the edited placement as the global route stage's
+# did, with the same layer adjustments.
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -261,6 +253,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of all $destroyed routed signal nets destroyed"
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -7,10 +7,6 @@ set report_dir $flow_dir/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The global router's guides are kept for the ECO stage, since detailed routing rewrites
-# those in the database.
-puts "route: [write_route_guides [ord::get_db_block] $flow_dir/route.guide] guides written"
-
 # route
 # The layer range comes from set_routing_layers above, since detailed_route no longer takes one.
 detailed_route \
