@@ -67,11 +67,23 @@ foreach inst $tree_cells {
   $inst setDoNotTouch 0
 }
 detailed_placement
+
+# A removed link gains less than it measured, since its wire stays, so the trim is repeated
+# once. The removed cells and nets must be legalized and routed, and the parasitics
+# estimated again, before the timer is asked anything (EST-0104 otherwise, first R14 run).
+foreach pass {1 2} {
+  lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
+  global_route -start_incremental
+  set removed [trim_ungated_chains {clk clk_root} $all_mean]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$removed} break
+}
+
 foreach {pass kind} {4 branches 5 leaves 6 leaves} {
   global_route -start_incremental
   if {$kind eq "branches"} {
-    lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
-    trim_ungated_chains {clk clk_root} $all_mean
     balance_branches u_clock_reset.u_root_gate.u_cell 12.0 \
       $report_dir/clock_branches_$pass.rpt $pass
   } else {
