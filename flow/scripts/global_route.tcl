@@ -44,6 +44,21 @@ foreach inst [$block getInsts] {
 puts "global_route: $swapped delay buffers of the tree to BUFx4"
 detailed_placement
 
+# ungated registers
+# The swap leaves the registers without a gate of their own late, since nothing below
+# balances them (the clk_root group up to 200 ps on R13's routed wires). Their chains are
+# trimmed here, on placement estimates and before the global route, because cells removed
+# after it left the estimated parasitics inconsistent (EST-0104 in the balance, first two
+# R14 runs). A removed link gains less than it measured, since its wire stays, so the trim
+# is repeated once.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
+  set removed [trim_ungated_chains {clk clk_root} $all_mean]
+  detailed_placement
+  if {!$removed} break
+}
+
 # route
 # M8 and M9 carry power only. The lower layers are derated more, which leaves the router
 # room for pin access on M2 and M3 and lifts the long nets.
@@ -67,20 +82,6 @@ foreach inst $tree_cells {
   $inst setDoNotTouch 0
 }
 detailed_placement
-
-# A removed link gains less than it measured, since its wire stays, so the trim is repeated
-# once. The removed cells and nets must be legalized and routed, and the parasitics
-# estimated again, before the timer is asked anything (EST-0104 otherwise, first R14 run).
-foreach pass {1 2} {
-  lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
-  global_route -start_incremental
-  set removed [trim_ungated_chains {clk clk_root} $all_mean]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  if {!$removed} break
-}
-
 foreach {pass kind} {4 branches 5 leaves 6 leaves} {
   global_route -start_incremental
   if {$kind eq "branches"} {
