@@ -48,15 +48,28 @@ detailed_placement
 # The swap leaves the registers without a gate of their own late, since nothing below
 # balances them (the clk_root group up to 200 ps on R13's routed wires). Their chains are
 # trimmed here, on placement estimates and before the global route, because cells removed
-# after it left the estimated parasitics inconsistent (EST-0104 in the balance, first two
-# R14 runs). A removed link gains less than it measured, since its wire stays, so the trim
-# is repeated once.
+# after it left the estimated parasitics inconsistent (EST-0104 in the balance, in the
+# first R14 run and a trial). A removed link gains less than it measured, since its wire stays, so the trim
+# is repeated once. The tree's marked cells are released meanwhile.
+set marked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend marked [$inst getName]
+  }
+}
 foreach pass {1 2} {
   estimate_parasitics -placement
   lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
   set removed [trim_ungated_chains {clk clk_root} $all_mean]
   detailed_placement
   if {!$removed} break
+}
+foreach name $marked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # route
