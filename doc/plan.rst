@@ -238,13 +238,13 @@ Lanes, results and configuration
      - Enable from ``LANE_ENABLE``; idle state for ``STATUS`` and table access
    * - ``table_write[LANES]``, ``table_read[LANES]``
      - config, lane
-     - One-cycle table access strobes
+     - One-cycle table access strobes, registered again in the lane, which accesses its table a cycle later
    * - ``table_row``, ``table_word``, ``table_wdata``
      - config, lanes
      - Row 8 bits, word 2 bits, data 128 bits
    * - ``table_rdata[LANES]``
      - lane, config
-     - Word ``table_word`` of the row read, registered, two cycles after the strobe
+     - Word ``table_word`` of the row read, registered, three cycles after the strobe
 
 Clocking
 --------
@@ -298,6 +298,11 @@ A disabled lane now reads as idle with an event waiting in its slot (``mor_lane.
 The change adds one multiplexer in front of a flop, so the outline stands.
 Synthesis of the frozen RTL gives 7,725 um2 of standard cells, so at 52% the core is 441.342 by 110.160 um (48,618 um2, aspect 4.01) and the die 445.662 by 114.480 um (51,019 um2).
 This is the outline that goes into the limits at the freeze.
+
+A second change came from the routed timing at the slow corner, whose worst setup paths ran in one cycle between the configuration at the west end and lanes up to 400 um away.
+Each lane now registers the table strobes and row before its table, and the configuration registers the read-back word and the lanes' idle flags before it uses them.
+A table write takes 2 core cycles more and a table read 12 more, which brings the longest APB access, a table read, to 8 ``pclk`` cycles.
+The change adds 137 flops, which we estimate at under 1% of the standard-cell area, so the outline stands.
 
 All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
 A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
@@ -362,6 +367,8 @@ The free-running registers lose buffers from the top of their delay chain when t
 The observe gates are shut in ``func``, so the builder sees nothing behind them and would delay their clock pins to the register mean; their delay chain is taken out again.
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
 A lane's flops can sit 80 to 120 um from its table, so a table with no net of its lane's tree within 40 um gets a buffer of its own beside its clock pin.
+To save clock power, the global route stage first swaps each single-load link of the delay chains whose load stands within 10 um to a BUFx4.
+The slower links leave the registers without a gate of their own (the skids and a few busy and slot flags) late, and nothing below them makes that up, so their chains are trimmed again before the global route.
 Placement estimates miss the routes' detours around the macros by up to 100 ps, so the global route stage balances the tree again on the global routes' parasitics: the gates first, then each leaf buffer's registers against the mean, with the same two moves.
 Setup repair then leaves the tree's buffers alone, since it would otherwise swap some of them to SLVT; the clock gates stay free, because the repair cannot buffer the enable of a gate that it must not touch.
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
@@ -375,6 +382,8 @@ That leaves the lane loop about 568 ps for the entry select, the restart mux and
 The loop stays inside its lane because the lane's logic sits in the channel beside its own table.
 
 The bank buses get a whole cycle from the bank output register to the lane's row buffer, over at most about 240 um.
+The table strobes, row and word, the read-back word and the idle flags get a whole cycle too, with little more than wire between a register in the configuration and one in the lane, over up to about 400 um.
+The table write data comes straight from the data registers, which never load during a table write, so it has at least two cycles to reach the table.
 The bank arbiter's path from the lanes' request flops to the bank address pins is the longest control path, at about 12 cells before placement, so the dispatcher sits at the centre beside the banks.
 The root clock enable has the period less the root gate's insertion delay, because the enable register sits beside the gate.
 APB paths have 5 ns on either side of the crossing, and the crossing itself is bounded to one core period.

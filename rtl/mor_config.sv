@@ -2,7 +2,9 @@
 // sequencer. A synchronized request is served once the root clock is running,
 // and the response is held with acknowledge until the request falls again.
 // A request still pending a few cycles after the core reset ends is answered
-// with an error and never performed.
+// with an error and never performed. The lanes stand along the whole block, so
+// the table strobes, the read-back word and the idle flags are registered at
+// both ends, and a table access takes a few cycles more than the table needs.
 
 module mor_config #(
   parameter int LANES = 8
@@ -47,6 +49,13 @@ module mor_config #(
   localparam logic [9:0] FLAGGED_COUNT  = 10'h00A;
   localparam logic [9:0] MISMATCH_COUNT = 10'h00B;
 
+  // table access phases
+  // A strobe is registered here at the end of phase 0 and again at the lane, which
+  // accesses its table at the end of phase 2. A read word is registered at the lane
+  // in phase 3 and here in phase 4, and loads its data register in phase 5.
+  localparam logic [2:0] TABLE_PHASE = 3'd2;
+  localparam logic [2:0] CAPTURE_PHASE = 3'd5;
+
   typedef enum logic [2:0] {
     SETTLE,
     IDLE,
@@ -64,12 +73,14 @@ module mor_config #(
   logic control_clk;
   logic response_clk;
   logic [1:0] settle_count;
-  logic [1:0] read_phase;
+  logic [2:0] access_phase;
   logic response_load;
 
   logic [3:0] select_lane;
   logic [15:0] enable_padded;
   logic [15:0] idle_padded;
+  logic [LANES-1:0] lane_idle_seen;
+  logic [31:0] read_word;
   logic [15:0] flagged_count;
   logic [15:0] mismatch_count;
 
@@ -82,6 +93,7 @@ module mor_config #(
   logic access_error;
   logic register_write;
   logic capture;
+  logic [3:0] data_load;
 
   // request crossing
   mor_sync u_request_sync (
@@ -92,7 +104,7 @@ module mor_config #(
 
   // register read and checks
   assign enable_padded = 16'(lane_enable);
-  assign idle_padded = 16'(lane_idle);
+  assign idle_padded = 16'(lane_idle_seen);
 
   always_comb begin
     read_value = '0;
@@ -116,6 +128,8 @@ module mor_config #(
 
   assign ring_limit_ok = request_wdata != 32'd0 && request_wdata <= 32'd32;
   assign command_ok = request_wdata == 32'd1 || request_wdata == 32'd2;
+  // The idle copy is a cycle old, which is safe here because a disabled lane
+  // cannot leave idle by itself and the enable only changes in another access.
   assign lane_ready = 32'(select_lane) < 32'(LANES) && !enable_padded[select_lane] && idle_padded[select_lane];
 
   assign table_start = request_write && request_address == TABLE_COMMAND && command_ok && lane_ready;
@@ -154,11 +168,15 @@ module mor_config #(
           next_state = ANSWER;
         end
       end
+      // We answer only once the lane has written, so a write answered without an
+      // error has always been performed, even if a core reset follows at once.
       TABLE_WRITE: begin
-        next_state = ANSWER;
+        if (access_phase == TABLE_PHASE) begin
+          next_state = ANSWER;
+        end
       end
       TABLE_READ: begin
-        if (read_phase == 2'd2 && table_word == 2'd3) begin
+        if (access_phase == CAPTURE_PHASE && table_word == 2'd3) begin
           next_state = ANSWER;
         end
       end
@@ -185,7 +203,7 @@ module mor_config #(
     if (core_reset) begin
       state <= SETTLE;
       settle_count <= '0;
-      read_phase <= '0;
+      access_phase <= '0;
       table_word <= '0;
       acknowledge <= 1'b0;
       config_busy <= 1'b1;
@@ -199,17 +217,38 @@ module mor_config #(
       end
 
       if (state == ACCESS) begin
-        read_phase <= '0;
+        access_phase <= '0;
         table_word <= '0;
+      end else if (state == TABLE_WRITE) begin
+        access_phase <= access_phase + 3'd1;
       end else if (state == TABLE_READ) begin
-        if (read_phase == 2'd2) begin
-          read_phase <= '0;
+        if (access_phase == CAPTURE_PHASE) begin
+          access_phase <= '0;
           table_word <= table_word + 2'd1;
         end else begin
-          read_phase <= read_phase + 2'd1;
+          access_phase <= access_phase + 3'd1;
         end
       end
     end
+  end
+
+  // table strobes
+  always_ff @(posedge control_clk) begin
+    if (core_reset) begin
+      table_write <= '0;
+      table_read <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        table_write[l] <= state == TABLE_WRITE && access_phase == 3'd0 && 32'(select_lane) == l;
+        table_read[l] <= state == TABLE_READ && access_phase == 3'd0 && 32'(select_lane) == l;
+      end
+    end
+  end
+
+  // lane copies, a cycle behind
+  always_ff @(posedge control_clk) begin
+    lane_idle_seen <= lane_idle;
+    read_word <= table_rdata[32*select_lane +: 32];
   end
 
   // response, held while acknowledge is up
@@ -231,17 +270,9 @@ module mor_config #(
     end
   end
 
-  // table strobes
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      table_write[l] = state == TABLE_WRITE && 32'(select_lane) == l;
-      table_read[l] = state == TABLE_READ && read_phase == 2'd0 && 32'(select_lane) == l;
-    end
-  end
-
   // registers
   assign register_write = state == ACCESS && request_write;
-  assign capture = state == TABLE_READ && read_phase == 2'd2;
+  assign capture = state == TABLE_READ && access_phase == CAPTURE_PHASE;
 
   logic lane_enable_load;
   logic lane_enable_clk;
@@ -307,16 +338,15 @@ module mor_config #(
 
   // Each data word loads from APB or from its table read capture.
   for (genvar w = 0; w < 4; w++) begin : g_data
-    logic load;
     logic data_clk;
     logic [31:0] word;
 
-    assign load = (register_write && request_address == TABLE_DATA0 + 10'(w))
-                || (capture && table_word == 2'(w));
+    assign data_load[w] = (register_write && request_address == TABLE_DATA0 + 10'(w))
+                        || (capture && table_word == 2'(w));
 
     mor_clock_gate u_gate (
       .clk         (clk_root),
-      .enable      (load),
+      .enable      (data_load[w]),
       .test_enable (gate_open),
       .gated_clk   (data_clk)
     );
@@ -324,13 +354,17 @@ module mor_config #(
     always_ff @(posedge data_clk) begin
       if (core_reset) begin
         word <= '0;
-      end else if (load) begin
-        word <= capture ? table_rdata[32*select_lane +: 32] : request_wdata;
+      end else if (data_load[w]) begin
+        word <= capture ? read_word : request_wdata;
       end
     end
 
     assign table_wdata[32*w +: 32] = word;
   end
+
+  // The write data runs straight to the lanes and is allowed two cycles to get
+  // there, so no data word may load during a table write.
+  assert property (@(posedge clk_root) disable iff (core_reset) data_load == 4'd0 || state != TABLE_WRITE);
 
   // event counters
   logic flagged_clk;

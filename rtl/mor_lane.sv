@@ -89,14 +89,33 @@ module mor_lane #(
   logic         second_held;
 
   // Table access
+  logic        write_strobe;
+  logic        read_strobe;
+  logic [7:0]  access_row;
   logic        table_capture;
   logic [1:0]  table_word_select;
+
+  // The configuration can sit the block's length away, so its strobes and row are registered here first.
+  // They run on the root clock, since the lane clock opens only from the registered strobes.
+  always_ff @(posedge clk_root) begin
+    if (core_reset) begin
+      write_strobe <= 1'b0;
+      read_strobe <= 1'b0;
+    end else begin
+      write_strobe <= table_write;
+      read_strobe <= table_read;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    access_row <= table_row;
+  end
 
   // Lane clock
   logic clk_lane;
   logic lane_wake;
 
-  assign lane_wake = lane_busy | slot_load | table_write | table_read;
+  assign lane_wake = lane_busy | slot_load | write_strobe | read_strobe;
 
   mor_clock_gate u_lane_gate (
     .clk         (clk_root),
@@ -164,11 +183,11 @@ module mor_lane #(
   logic [7:0] run_address;
   logic [7:0] table_address;
 
-  assign table_access = table_write | table_read;
+  assign table_access = write_strobe | read_strobe;
   assign restart_address = {slot_rule[6:0], 1'b0};
 
   // The configuration row enters through the held leg, ahead of the loop mux, so the loop keeps three inputs.
-  assign held_address = table_access ? table_row : last_address;
+  assign held_address = table_access ? access_row : last_address;
 
   // Address legs
   assign end_address = end_restart ? restart_address : held_address;
@@ -182,7 +201,7 @@ module mor_lane #(
   mor_sram_256x128 u_table (
     .clk          (clk_lane),
     .chip_enable  (table_enable),
-    .write_enable (table_write),
+    .write_enable (write_strobe),
     .address      (table_address),
     .write_data   (table_wdata),
     .read_data    (table_read_data)
@@ -492,8 +511,8 @@ module mor_lane #(
       older_held <= older_held_next[accept];
       first_held <= first_held_next[accept];
       second_held <= second_held_next[accept];
-      table_capture <= table_read;
-      lane_busy <= lane_work_next | table_read;
+      table_capture <= read_strobe;
+      lane_busy <= lane_work_next | read_strobe;
       lane_idle <= lane_idle_next;
     end
   end
@@ -514,7 +533,7 @@ module mor_lane #(
       first_buffer <= free_buffer;
     if (load_second)
       second_buffer <= free_buffer;
-    if (table_read)
+    if (read_strobe)
       table_word_select <= table_word;
   end
 

@@ -13,7 +13,9 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 
 **The design is not signed off.**
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
-One has followed since: a disabled lane reads as idle with an event parked in its slot, for the random bench's failing seed (see the open items). No layout has been built from it yet, so every layout figure below is from the RTL of 56bb2b5.
+Two have followed since, and no layout has been built from either, so every layout figure below is from the RTL of 56bb2b5.
+A disabled lane reads as idle with an event parked in its slot, for the random bench's failing seed (see the open items).
+The table strobes, row, read-back word and idle flags between the configuration and the lanes are registered at both ends, for R13's setup paths of up to -165 ps across the block; a table read now takes 8 `pclk` cycles, the interface's limit.
 The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
 The latest layout (R13, built by 02dc34a with `ECO=0`) went through global and detailed routing with no violations to a final database, GDS and views, and through a whole `signoff` run, which ends `SIGNOFF FAIL`.
 Its final database holds a clock loop: a split leaf buffer of lane 1 takes its input from its own output, so four registers have no clock.
