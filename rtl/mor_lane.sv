@@ -218,6 +218,7 @@ module mor_lane #(
 
   // Nibble candidates
   // The byte below the current one sits at the same place in the row rotated by a byte, so both phases pick by byte alone and step_phase picks last.
+  logic [3:0][1:0] row_select;
   logic [127:0] current_row;
   logic [127:0] lower_row;
   logic [127:0] first_row;
@@ -227,7 +228,10 @@ module mor_lane #(
   logic [15:0]  older_select;
   logic [15:0]  first_select;
 
-  assign current_row = buffer_data[current_buffer];
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign current_row[32*q +: 32] = buffer_data[row_select[q]][32*q +: 32];
+  end
+
   assign lower_row = {current_row[119:0], current_row[127:120]};
   assign first_row = buffer_data[first_buffer];
 
@@ -515,6 +519,13 @@ module mor_lane #(
       lane_busy <= lane_work_next | read_strobe;
       lane_idle <= lane_idle_next;
     end
+  end
+
+  // Row select copies
+  // current_buffer alone would drive the select of every bit of the current row, and in R13 paths through that select missed setup by up to 274 ps at SS with 150 ps of slew on it, so each quarter of the row takes its own copy.
+  // The copies are kept, since synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk_lane) begin
+    row_select <= {4{current_buffer_next[accept]}};
   end
 
   // Scan registers
