@@ -234,7 +234,7 @@ module mor_event_queue #(
 
   // Refill arbitration
 
-  // A lane that took a slot load is not free again until we have seen its slot_free fall
+  // A lane's slot_free leaves out the load of the cycle before, so the lane is masked for that cycle
   assign lane_free = slot_free & ~slot_pending & ~read_lanes & ~fill_lanes;
   assign refill_wanted = lane_free & ring_filled;
   assign refill_upper = refill_wanted & rotate_mask;
@@ -385,7 +385,7 @@ module mor_event_queue #(
         number <= number + 9'd1;
       end
       event_mismatch <= event_leaves && mismatch;
-      slot_pending <= (slot_pending | slot_load) & slot_free;
+      slot_pending <= slot_load;
     end
   end
 

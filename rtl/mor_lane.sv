@@ -413,7 +413,9 @@ module mor_lane #(
     // Scan state
     assign scan_active_next[a] = restart[a] | (scan_active & ~commit);
     assign slot_valid_next[a] = slot_load | (slot_valid & ~restart[a] & ~immediate);
-    assign slot_free_next[a] = ~slot_valid_next[a] & lane_enable;
+    // The queue masks a lane for the cycle after it loads its slot, so slot_free leaves this cycle's load out.
+    // That keeps the queue's load decision, which reads every lane's slot_free, off the path into this register.
+    assign slot_free_next[a] = ~(slot_valid & ~restart[a] & ~immediate) & lane_enable;
     assign result_valid_next[a] = (result_valid & ~result_take) | result_load[a];
 
     always_comb begin
