@@ -291,18 +291,18 @@ That gives a core of 439.83 by 109.89 um, which leaves a band of 25.9 um of rows
 The die adds 2.16 um on every side.
 
 The RTL is frozen at commit 56bb2b5, the commit that added the observe points.
-Any later RTL change needs a reason from a report, a review or a failing test.
-One such change followed, for a failing test.
-The random bench found a refill that reached lane 3 in the cycle in which its enable fell, and the lane, holding that event in its slot, could then never read as idle, so its table could not be loaded until it was enabled again.
-A disabled lane now reads as idle with an event waiting in its slot (``mor_lane.sv``), and the directed run ``lane_disable`` checks it.
-The change adds one multiplexer in front of a flop, so the outline stands.
 Synthesis of the frozen RTL gives 7,725 um2 of standard cells, so at 52% the core is 441.342 by 110.160 um (48,618 um2, aspect 4.01) and the die 445.662 by 114.480 um (51,019 um2).
 This is the outline that goes into the limits at the freeze.
 
-A second change came from the routed timing at the slow corner, whose worst setup paths ran in one cycle between the configuration at the west end and lanes up to 400 um away.
-Each lane now registers the table strobes and row before its table, and the configuration registers the read-back word and the lanes' idle flags before it uses them.
-A table write takes 2 core cycles more and a table read 12 more, which brings the longest APB access, a table read, to 8 ``pclk`` cycles.
-The change adds 137 flops, which we estimate at under 1% of the standard-cell area, so the outline stands.
+Any later RTL change needs a reason from a report, a review or a failing test.
+These have followed:
+
+- A disabled lane reads as idle with an event waiting in its slot. The random bench had found a refill that reached lane 3 in the cycle in which its enable fell, after which the lane could never read as idle and its table could not be loaded until it was enabled again. The directed run ``lane_disable`` checks it.
+- Each lane registers the table strobes and row before its table, and the configuration registers the read-back word and the lanes' idle flags before it uses them, for R13's setup paths of up to -165 ps between the configuration at the west end and lanes up to 400 um away. A table write takes 2 core cycles more and a table read 12 more, which brings the longest APB access, a table read, to 8 ``pclk`` cycles.
+- Each quarter of a lane's current row takes its own kept copy of the buffer select, for R13's lane paths of up to -274 ps with 150 ps of slew on that select.
+- A lane's ``slot_free`` leaves out the load of its own cycle, and the queue masks a lane for the cycle after it loads it. The queue's load decision reads every lane's ``slot_free``, so the register had closed a one-cycle loop across the block (up to -131 ps in R13).
+
+Together they add about 185 flops. Synthesis of the first three in CI gives a chip area of 24,922 um2 against 24,924 um2 for the frozen RTL, so the outline stands.
 
 All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
 A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
