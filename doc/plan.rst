@@ -363,12 +363,11 @@ The builder stops splitting a small gated net once a region holds few enough sin
 So every leaf whose registers spread more than 30 um in x or y is cut into clusters with a buffer each, and a leaf buffer away from its registers is moved back to their centre.
 The builder balances the 230 gated branches only roughly, so our own pass then compares each gate's registers with the mean of all registers at SS.
 A branch more than 12 ps late has its gate moved to an earlier net of the same stretch of tree within 60 um, and one more than 12 ps early gets buffers in front of its gate.
-The free-running registers lose buffers from the top of their delay chain when they come out late.
+Before that, to save clock power, each single-load link of the delay chains whose load stands within 10 um is swapped to a BUFx4 before any balance.
+The free-running registers, meaning the skids on ``clk`` and the busy, slot and table strobe flags on the root gate's output, then lose links from the top of their chains in every balance pass, since nothing below them makes up a late chain.
 The observe gates are shut in ``func``, so the builder sees nothing behind them and would delay their clock pins to the register mean; their delay chain is taken out again.
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
 A lane's flops can sit 80 to 120 um from its table, so a table with no net of its lane's tree within 40 um gets a buffer of its own beside its clock pin.
-To save clock power, the global route stage first swaps each single-load link of the delay chains whose load stands within 10 um to a BUFx4.
-The slower links leave the registers without a gate of their own (the skids and a few busy and slot flags) late, and nothing below them makes that up, so their chains are trimmed again before the global route.
 Placement estimates miss the routes' detours around the macros by up to 100 ps, so the global route stage balances the tree again on the global routes' parasitics: the gates first, then each leaf buffer's registers against the mean, with the same two moves.
 Setup repair then leaves the tree's buffers alone, since it would otherwise swap some of them to SLVT; the clock gates stay free, because the repair cannot buffer the enable of a gate that it must not touch.
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.

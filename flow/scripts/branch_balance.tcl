@@ -314,55 +314,115 @@ proc strip_private_chain {iterm} {
   return $removed
 }
 
-# Registers without a gate hang below a chain of delay buffers that the tree builder put
-# in to match the gated branches. A group that comes out late loses buffers from the top
-# of that chain, about 15 ps each at the slow corner.
-proc trim_group_chain {net_name late_ps} {
-  set block [ord::get_db_block]
-  set registers [branch_registers [$block findNet $net_name]]
-  if {![llength $registers] || $late_ps < 12.0} {
-    return 0
-  }
-  set pin [lindex $registers 0]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  set net [[$inst findITerm CLK] getNet]
-  set chain {}
-  while {1} {
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
-    set loads 0
+# Buffers on the trunk of an ungated group, from the top down to where its registers part
+proc ungated_trunk {net} {
+  set total [llength [branch_registers $net]]
+  set links {}
+  while {$total} {
+    set next ""
+    set parted 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[register_clock_pin $iterm]} {
+        set parted 1
+        break
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set below [llength [branch_registers [[$inst findITerm Y] getNet]]]
+      if {$below == $total} {
+        set next $inst
+      } elseif {$below > 0} {
+        set parted 1
       }
     }
-    set buffer [$driver getInst]
-    set chain [linsert $chain 0 [list $buffer $loads]]
-    set net [[$buffer findITerm A] getNet]
+    if {$parted || $next eq ""} break
+    lappend links $next
+    set net [[$next findITerm Y] getNet]
   }
-  set count [expr {int(round($late_ps / 15.0))}]
-  set removed 0
-  foreach link $chain {
-    lassign $link buffer loads
-    if {$removed >= $count} break
-    if {$loads != 1} continue
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    set moved {}
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend moved $iterm
+  return $links
+}
+
+# late arrival of the clock at a pin of the tree, at the slow corner
+proc tree_arrival {iterm} {
+  set vertex [lindex [[iterm_pin $iterm] vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [clock_ps [$path arrival]]
+}
+
+# Registers with no gate of their own
+# The skids' registers hang on clk, and a few busy and slot flags on the root gate's output
+# (clk_root) with no unit gate, below chains of delay buffers that the tree builder put in
+# to match the gated branches. Each stretch of tree below the group's net that clocks some
+# of the group is compared with the mean of all registers, and single-load links above
+# every register of that stretch are taken out from the top, each measured on its own,
+# until the stretch is within half a link of the mean. Every offset is measured before any
+# link goes, since timing does not see a removed link until the next parasitics estimate.
+proc trim_ungated_chains {net_names all_mean} {
+  set block [ord::get_db_block]
+  set arrivals [dict get [register_arrivals] clk slow]
+  set stretches {}
+  foreach net_name $net_names {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set top [$iterm getInst]
+      if {![string match BUF* [[$top getMaster] getName]]} continue
+      set times {}
+      foreach pin [branch_registers [[$top findITerm Y] getNet]] {
+        if {[dict exists $arrivals $pin]} {
+          lappend times [clock_ps [dict get $arrivals $pin]]
+        }
       }
+      if {![llength $times]} continue
+      set links {}
+      foreach buffer [concat [list $top] [ungated_trunk [[$top findITerm Y] getNet]]] {
+        set loads 0
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads != 1} continue
+        set input_arrival [tree_arrival [$buffer findITerm A]]
+        set output_arrival [tree_arrival [$buffer findITerm Y]]
+        if {$input_arrival eq "" || $output_arrival eq ""} continue
+        lappend links $buffer [expr {$output_arrival - $input_arrival}]
+      }
+      lappend stretches [$top getName] [expr {[mean $times] - $all_mean}] [llength $times] $links
     }
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-    incr removed
   }
-  return $removed
+
+  set total 0
+  foreach {top late count links} $stretches {
+    set removed 0
+    set taken 0.0
+    foreach {buffer delay} $links {
+      if {$taken + $delay / 2.0 > $late} break
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set moved {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend moved $iterm
+        }
+      }
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      set taken [expr {$taken + $delay}]
+      incr removed
+    }
+    puts [format "ungated registers below %s: %d at %+.1f ps from the mean, %d links\
+      (%.1f ps) taken out" $top $count $late $removed $taken]
+    incr total $removed
+  }
+  return $total
 }
 
 # Leaf nets

@@ -95,23 +95,51 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+# delay chains
+# The tree builder pads short branches with chains of BUFx16f above the gates, which toggle
+# whenever the root gate is open (the clock takes 5.1 of the 8.2 mW of cell power in the
+# stream run of R12). A link that drives one pin does not need that drive, and a BUFx4 has a
+# third of the area and a quarter of the input capacitance. The trims and balances below
+# make up the delay. Up to R13 the global route stage made this swap after the balance, which
+# left the registers without a gate of their own 100 to 200 ps late, and trimming their
+# chains there broke the estimated parasitics (EST-0104, R14).
+# Only a link whose load stands within 10 um is swapped, since a BUFx4 on a long wire made
+# the top of the tree slower in a first run.
+set swapped 0
+set small_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+  if {[to_um [expr {abs($x - $load_x) + abs($y - $load_y)}]] <= 10.0} {
+    $inst swapMaster $small_buffer
+    incr swapped
+  }
+}
+puts "cts: $swapped delay buffers of the tree to BUFx4"
+detailed_placement
+estimate_parasitics -placement
+
 # leaf nets
 repair_leaves 30.0 24 BUFx12_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 
-# free-running registers
-# They are trimmed first, since the gates below the same chain are balanced afterwards.
-lassign [branch_table [$root_gate getName]] branches branch_mean
-set free_row [dict get [ungated_rows clk] (clk)]
-set removed [trim_group_chain clk [expr {[lindex $free_row 2] - $branch_mean}]]
-puts [format "cts: free-running registers at %+.1f ps, %d delay buffers taken out" \
-  [expr {[lindex $free_row 2] - $branch_mean}] $removed]
-detailed_placement
-estimate_parasitics -placement
-
-# gated branches
+# registers without a gate, then gated branches
+# A removed link gains less than it measured, since its wire stays, so the ungated groups
+# are trimmed again in every pass, and legalized and estimated before the balance.
 foreach pass {1 2 3} {
+  lassign [branch_table [$root_gate getName]] branches branch_mean
+  puts "cts: [trim_ungated_chains {clk clk_root} $branch_mean] delay buffers above ungated registers taken out"
+  detailed_placement
+  estimate_parasitics -placement
   balance_branches [$root_gate getName] 12.0 $report_dir/clock_branches_$pass.rpt $pass
   detailed_placement
   estimate_parasitics -placement

@@ -13,65 +13,6 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# delay chains
-# The tree builder pads short branches with chains of BUFx16f above the gates, which toggle
-# whenever the root gate is open (the clock takes 5.1 of the 8.2 mW of cell power in the
-# stream run of R12). A link that drives one pin does not need that drive, and a BUFx4 has a
-# third of the area and a quarter of the input capacitance. The balance below makes up the
-# delay.
-# Only a link whose load stands within 10 um is swapped, since a BUFx4 on a long wire made
-# the top of the tree slower in a first run.
-set swapped 0
-set small_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} continue
-  lassign [[$inst findITerm Y] getAvgXY] found x y
-  lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-  if {[to_um [expr {abs($x - $load_x) + abs($y - $load_y)}]] <= 10.0} {
-    $inst setDoNotTouch 0
-    $inst swapMaster $small_buffer
-    $inst setDoNotTouch 1
-    incr swapped
-  }
-}
-puts "global_route: $swapped delay buffers of the tree to BUFx4"
-detailed_placement
-
-# ungated registers
-# The swap leaves the registers without a gate of their own late, since nothing below
-# balances them (the clk_root group up to 200 ps on R13's routed wires). Their chains are
-# trimmed here, on placement estimates and before the global route, because cells removed
-# after it left the estimated parasitics inconsistent (EST-0104 in the balance, in the
-# first R14 run and a trial). A removed link gains less than it measured, since its wire stays, so the trim
-# is repeated once. The tree's marked cells are released meanwhile.
-set marked {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend marked [$inst getName]
-  }
-}
-foreach pass {1 2} {
-  estimate_parasitics -placement
-  lassign [branch_table u_clock_reset.u_root_gate.u_cell] branches all_mean
-  set removed [trim_ungated_chains {clk clk_root} $all_mean]
-  detailed_placement
-  if {!$removed} break
-}
-foreach name $marked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # route
 # M8 and M9 carry power only. The lower layers are derated more, which leaves the router
 # room for pin access on M2 and M3 and lifts the long nets.
