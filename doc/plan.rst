@@ -363,7 +363,7 @@ The builder stops splitting a small gated net once a region holds few enough sin
 So every leaf whose registers spread more than 30 um in x or y is cut into clusters with a buffer each, and a leaf buffer away from its registers is moved back to their centre.
 The builder balances the 230 gated branches only roughly, so our own pass then compares each gate's registers with the mean of all registers at SS.
 A branch more than 12 ps late has its gate moved to an earlier net of the same stretch of tree within 60 um, and one more than 12 ps early gets buffers in front of its gate.
-Before that, to save clock power, each single-load link of the delay chains whose load stands within 10 um is swapped to a BUFx4 before any balance.
+Before that, to save clock power, each single-load link of the delay chains whose load stands within 10 um is swapped to a BUFx4.
 The free-running registers, meaning the skids on ``clk`` and the busy, slot and table strobe flags on the root gate's output, then lose links from the top of their chains in every balance pass, since nothing below them makes up a late chain.
 The observe gates are shut in ``func``, so the builder sees nothing behind them and would delay their clock pins to the register mean; their delay chain is taken out again.
 The macros' clock pins are taken off the tree while it is built and then hung on a net about 60 ps ahead of the mean register arrival, so that the 50 ps of hold on their inputs needs few buffers.
