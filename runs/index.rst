@@ -168,3 +168,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0 judged
      - 10,035
      - ``r13_route_guides_and_loop.rst``
+   * - R14
+     - d9fb036 to e652c42, frozen RTL of 56bb2b5
+     - global route, stopped in the clock balance (EST-0104)
+     - -472.2 (before repair)
+     - -89,348
+     - -136.9
+     - 0
+     - 
+     - 9,899
+     - ``r14_ungated_chain_trim.rst``

@@ -13,16 +13,15 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 
 **The design is not signed off.**
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
-Two have followed since, and no layout has been built from either, so every layout figure below is from the RTL of 56bb2b5.
-A disabled lane reads as idle with an event parked in its slot, for the random bench's failing seed (see the open items).
-The table strobes, row, read-back word and idle flags between the configuration and the lanes are registered at both ends, for R13's setup paths of up to -165 ps across the block; a table read now takes 8 `pclk` cycles, the interface's limit.
-The RTL passes its testbench, coverage and mutation checks, and CI runs the flow through placement.
-The latest layout (R13, built by 02dc34a with `ECO=0`) went through global and detailed routing with no violations to a final database, GDS and views, and through a whole `signoff` run, which ends `SIGNOFF FAIL`.
-Its final database holds a clock loop: a split leaf buffer of lane 1 takes its input from its own output, so four registers have no clock.
-That one fault fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR, so R13 has no power or IR figure.
-The leaf balance and the ECO stage are fixed since, but no database has been built with them.
-The ECO stage has still never completed: its detailed route beside the existing wires diverged to millions of violations, and a trial that routes the whole block again was still converging when stopped (R13).
-Every open item is listed in `signoff/pending`, and the run records in `runs/` give the figures below.
+Four have followed, each listed with its reason in `doc/plan.rst`: a disabled lane reads as idle with an event parked in its slot (the random bench's failing seed), the table strobes, read-back word and idle flags between the configuration and the lanes are registered at both ends, each quarter of a lane's current row has its own copy of the buffer select, and a lane's `slot_free` no longer closes a loop through the queue.
+A table read now takes 8 `pclk` cycles, the interface's limit.
+The RTL passes its testbench, coverage and mutation checks, and CI passes on 13881c3.
+
+The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc34a with `ECO=0`), whose `signoff` run ends `SIGNOFF FAIL`.
+Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
+R14 tried to trim the free-running registers' clock chains in the global route stage, and every try stopped there (EST-0104), so it has no database.
+The trims now run in the tree stage, and a full build of the new RTL with these scripts (R15) has been started but has no results yet.
+None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
 
 ## Targets
 
@@ -52,22 +51,26 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of e3704b8 with an empty HOME: 6 steps passed, 0 failed, in 1,509 s (about 25 minutes) at 8 threads, beside the ECO trial of R13, against an aim of 20.
+The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 13881c3 with an empty HOME: 7 steps passed, 0 failed, in 2,081 s at 8 threads, beside a layout run, against an aim of 20 minutes.
 
 ## Open items
 
-- Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree, but neither has been through a build.
-- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires reached 2.6 million violations in its first iteration and was stopped. The stage now destroys every signal wire and routes the whole block again; a trial of that on R13's database went from 36,622 to 8,540 violations in four iterations at 6 threads, where the route stage had 348, and was stopped unfinished (R13).
-- Setup after routing: -298.4 ps in R13, on clock-gate enable checks. The worst start from free-running registers that hang below a chain of 15 delay buffers and a two-level tree with 261 ps of clock slew, clocked 389 ps after the gate they feed. They need leaves of their own, and the gates need to sit nearer their registers' arrival. Repair at global route stops at -180 ps there, and legalizing its cells costs another 80 ps.
+- No layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet; R15 is the first build with all of them.
+- Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
+- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
+- Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
+- The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates (-161.8 ps in R13 at SS, -472.2 ps before repair in R14's trial). Registering it costs a cycle of the latency budget (136 of 140), which changes the plan, so it waits for a review.
 - Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires.
 - Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured (R13's activity simulation does not build).
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
-- The random bench (`tb/run_random.sh`) failed from seed 1 on the frozen RTL: the assertion "The queue loads only an empty slot" in `mor_lane.sv` fired at 48,852 ns. A refill for lane 3 was granted in the cycle in which an APB write cleared that lane's enable, and the event reached the slot after `slot_free` had fallen. The lane then held the event and could never read as idle, so `TABLE_COMMAND` was refused until the lane was enabled again. A disabled lane now reads as idle with an event in its slot, the assertion checks the slot itself, and `doc/interface.rst` says where such an event waits. Seeds 1 to 12 pass 100,000 cycles, CI runs seeds 1 to 4, and the directed run `lane_disable` fails on the frozen RTL (the lane's idle bit never comes within 2,256 cycles) and passes now. The refill race itself is hit only by the random bench, and no layout has this change yet.
+- A table read takes 8 `pclk` cycles, exactly the interface's limit, with about 5 core cycles to spare before a ninth. Reading the four words in an overlapped sequence would win a cycle back.
+- The interface does not give a minimum width for `rst_n`. With `rst_n` low for one cycle, `s_axis_tready`, `ev_ready` and `res_valid` fall only two cycles after it drops, behind the synchronizer, so the bench's check that they fall at once does not hold for such a short reset and no run applies one.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
+- CI took 2,081 s on 13881c3 beside the other runs of the session, against an aim of 20 minutes; the flow through placement takes most of it.
 
 ## Tools
 
