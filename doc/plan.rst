@@ -297,7 +297,7 @@ This is the outline that goes into the limits at the freeze.
 Any later RTL change needs a reason from a report, a review or a failing test.
 These have followed:
 
-- A disabled lane reads as idle with an event waiting in its slot. The random bench had found a refill that reached lane 3 in the cycle in which its enable fell, after which the lane could never read as idle and its table could not be loaded until it was enabled again. The directed run ``lane_disable`` checks it.
+- A disabled lane reads as idle with an event waiting in its slot. The random bench had found a refill that reached lane 3 in the cycle in which its enable fell, after which the lane could never read as idle and its table could not be loaded until it was enabled again. The second half of the ``apb`` run checks it, and fails on the lane before the change (the idle bit never comes within 2,256 cycles).
 - Each lane registers the table strobes and row before its table, and the configuration registers the read-back word and the lanes' idle flags before it uses them, for R13's setup paths of up to -165 ps between the configuration at the west end and lanes up to 400 um away. A table write takes 2 core cycles more and a table read 12 more, which brings the longest APB access, a table read, to 8 ``pclk`` cycles.
 - Each quarter of a lane's current row takes its own kept copy of the buffer select, for R13's lane paths of up to -274 ps with 150 ps of slew on that select.
 - A lane's ``slot_free`` leaves out the load of its own cycle, and the queue masks a lane for the cycle after it loads it. The queue's load decision reads every lane's ``slot_free``, so the register had closed a one-cycle loop across the block (up to -131 ps in R13).

@@ -764,7 +764,98 @@ def build_apb():
     scenario.apb_write(TABLE_COMMAND, 1)
     word = sum(part << (32 * n) for n, part in enumerate(scenario.shadow_data))
     scenario.check_row(4, M1 << 1, word)
+
+    # core reset, then a lane disabled in mid-scan
+    scenario.core_reset()
+    disable_busy_lane(scenario, random.Random(41))
     return scenario
+
+
+def disable_busy_lane(scenario, rng):
+    """Lane 3 is disabled with a scan running, an event in its slot and four in its ring.
+
+    Once it reads as idle its table is loaded again with 0x3C as the marker in
+    place of 0xA5, and every event that had not started scanning must take the
+    new table. Lane 6 finishes a long scan meanwhile, and the other lanes take
+    the events sent after the disable.
+    """
+    lane, other = 3, 6
+    enabled = 0xFF & ~(1 << lane)
+    setup_tables(scenario, ALL_LANES, [marker_automaton(M1)])
+    old_table = scenario.tables[lane].copy()
+    scenario.apb_write(LANE_ENABLE, 0xFF)
+    scenario.op(OP_START_TRAFFIC)
+
+    # rows and markers
+    long_other, long_lane = 1800, 1000
+    other_end = long_other + 100
+    first_end = other_end + long_lane + 100
+    waiting_ends = [first_end + 200 * (k + 1) for k in range(5)]
+    spread_ends = [waiting_ends[-1] + 60 * (k + 1) for k in range(16)]
+    groups = [group for group in ALL_LANES if group != lane]
+    traffic = Traffic(scenario, rng)
+    traffic.add_rows(spread_ends[-1] // ROW_BYTES + 2, FLOW_X)
+    traffic.put(other_end - long_other + 1, 0xA5)
+    traffic.put(first_end - long_lane + 1, 0xA5)
+    traffic.put(first_end - 300, 0x3C)
+    for k, end in enumerate(waiting_ends):
+        traffic.put(end - 40 - 10 * k, 0x3C)
+        traffic.put(end - 120 - 10 * k, 0xA5)
+    for k, end in enumerate(spread_ends):
+        traffic.put(end - 20 - k, 0xA5)
+    traffic.commit()
+    total = scenario.rows
+
+    # The first event of lane 3 is scanning when the enable falls, so it keeps the old table.
+    scenario.event(rule(0x10, M1), other, other_end, wait_rows=total, settled=True)
+    scenario.event(rule(0x20, M1), lane, first_end, wait_rows=total, settled=True,
+                   table=old_table)
+    for k, end in enumerate(waiting_ends):
+        scenario.event(rule(0x21 + k, M1), lane, end, wait_rows=total, settled=True)
+    held = len(scenario.epoch.events)
+
+    # sent only once lane 6 and the running scan of lane 3 have given their results
+    for k, end in enumerate(spread_ends):
+        scenario.event(rule(0x30 + k, M1), groups[k % len(groups)], end, wait_rows=total,
+                       wait_results=2, settled=True)
+
+    # disable with the scan running
+    scenario.op(OP_WAIT_EVENTS, held)
+    scenario.op(OP_WAIT_CYCLES, 32)
+    scenario.apb_write(LANE_ENABLE, enabled)
+    scenario.op(OP_CHECK_RESULTS, 0, 0)
+    scenario.apb_read(STATUS, 0, mask=1 << lane)
+
+    # The running scan takes two steps a byte, and 256 cycles cover its result and one STATUS read.
+    scenario.apb_poll(STATUS, 1 << lane, 1 << lane, 2 * long_lane + 256)
+
+    # new table while an event waits in the slot
+    new_table = marker_automaton(M1, marker=0x3C)
+    scenario.load_automaton([lane], new_table)
+    scenario.check_row(lane, M1 << 1, scenario.tables[lane].word(M1 << 1))
+
+    # other lanes go on while lane 3 is disabled
+    count = len(scenario.epoch.events)
+    scenario.op(OP_WAIT_EVENTS, count)
+    scenario.op(OP_WAIT_RESULTS, 2)
+    scenario.op(OP_WAIT_CYCLES, 600)
+    scenario.op(OP_CHECK_RESULTS, 0, 2)
+    scenario.op(OP_CHECK_EVENTS, 0, count, count)
+    scenario.apb_read(STATUS, 0x000000FF, mask=0x1FFFF)
+
+    scenario.apb_write(LANE_ENABLE, 0xFF)
+    finish(scenario)
+
+    # every event of lane 3 must tell the two tables apart
+    results = scenario.resolve_epoch(scenario.epoch)
+    for index in range(1, held):
+        entry = scenario.epoch.events[index]
+        event = entry["event"]
+        fresh = event.end // ROW_BYTES + 1
+        pinned = entry["table"] is not None
+        other_table = scenario.tables[lane] if pinned else old_table
+        swapped = resolve(scenario.epoch.history, other_table, event, fresh, fresh, fresh, fresh)
+        assert not results[index].flagged and swapped.start != results[index].start
 
 
 def build_reset():
@@ -920,96 +1011,6 @@ def build_testmode():
     return scenario
 
 
-def build_lane_disable():
-    """Lane 3 is disabled with a scan running, an event in its slot and four in its ring.
-
-    Its table is loaded again once it reads as idle, with 0x3C in place of 0xA5
-    as the marker, and every event that had not started scanning must take the
-    new table. Lane 6 meanwhile finishes a long scan, and the other lanes take
-    events sent after the disable.
-    """
-    scenario = Scenario("lane_disable")
-    rng = random.Random(41)
-    lane, other = 3, 6
-    enabled = 0xFF & ~(1 << lane)
-    setup_tables(scenario, ALL_LANES, [marker_automaton(M1)])
-    old_table = scenario.tables[lane].copy()
-    scenario.apb_write(LANE_ENABLE, 0xFF)
-    scenario.op(OP_START_TRAFFIC)
-
-    # rows and markers
-    long_other, long_lane = 1800, 1000
-    other_end = long_other + 100
-    first_end = other_end + long_lane + 100
-    waiting_ends = [first_end + 200 * (k + 1) for k in range(5)]
-    spread_ends = [waiting_ends[-1] + 60 * (k + 1) for k in range(16)]
-    groups = [group for group in ALL_LANES if group != lane]
-    traffic = Traffic(scenario, rng)
-    traffic.add_rows(spread_ends[-1] // ROW_BYTES + 2, FLOW_X)
-    traffic.put(other_end - long_other + 1, 0xA5)
-    traffic.put(first_end - long_lane + 1, 0xA5)
-    traffic.put(first_end - 300, 0x3C)
-    for k, end in enumerate(waiting_ends):
-        traffic.put(end - 40 - 10 * k, 0x3C)
-        traffic.put(end - 120 - 10 * k, 0xA5)
-    for k, end in enumerate(spread_ends):
-        traffic.put(end - 20 - k, 0xA5)
-    traffic.commit()
-    total = scenario.rows
-
-    # The first event of lane 3 is scanning when the enable falls, so it keeps the old table.
-    scenario.event(rule(0x10, M1), other, other_end, wait_rows=total, settled=True)
-    scenario.event(rule(0x20, M1), lane, first_end, wait_rows=total, settled=True,
-                   table=old_table)
-    for k, end in enumerate(waiting_ends):
-        scenario.event(rule(0x21 + k, M1), lane, end, wait_rows=total, settled=True)
-    held = len(scenario.epoch.events)
-
-    # sent only once lane 6 and the running scan of lane 3 have given their results
-    for k, end in enumerate(spread_ends):
-        scenario.event(rule(0x30 + k, M1), groups[k % len(groups)], end, wait_rows=total,
-                       wait_results=2, settled=True)
-
-    # disable with the scan running
-    scenario.op(OP_WAIT_EVENTS, held)
-    scenario.op(OP_WAIT_CYCLES, 32)
-    scenario.apb_write(LANE_ENABLE, enabled)
-    scenario.op(OP_CHECK_RESULTS, 0, 0)
-    scenario.apb_read(STATUS, 0, mask=1 << lane)
-
-    # The running scan takes two steps a byte, and 256 cycles cover its result and one STATUS read.
-    scenario.apb_poll(STATUS, 1 << lane, 1 << lane, 2 * long_lane + 256)
-
-    # new table while an event waits in the slot
-    new_table = marker_automaton(M1, marker=0x3C)
-    scenario.load_automaton([lane], new_table)
-    scenario.check_row(lane, M1 << 1, scenario.tables[lane].word(M1 << 1))
-
-    # other lanes go on while lane 3 is disabled
-    count = len(scenario.epoch.events)
-    scenario.op(OP_WAIT_EVENTS, count)
-    scenario.op(OP_WAIT_RESULTS, 2)
-    scenario.op(OP_WAIT_CYCLES, 600)
-    scenario.op(OP_CHECK_RESULTS, 0, 2)
-    scenario.op(OP_CHECK_EVENTS, 0, count, count)
-    scenario.apb_read(STATUS, 0x000000FF, mask=0x1FFFF)
-
-    scenario.apb_write(LANE_ENABLE, 0xFF)
-    finish(scenario)
-
-    # every event of lane 3 must tell the two tables apart
-    results = scenario.resolve_epoch(scenario.epoch)
-    for index in range(1, held):
-        entry = scenario.epoch.events[index]
-        event = entry["event"]
-        fresh = event.end // ROW_BYTES + 1
-        pinned = entry["table"] is not None
-        other_table = scenario.tables[lane] if pinned else old_table
-        swapped = resolve(scenario.epoch.history, other_table, event, fresh, fresh, fresh, fresh)
-        assert not results[index].flagged and swapped.start != results[index].start
-    return scenario
-
-
 BUILDERS = {
     "workload": build_workload,
     "idle": build_idle,
@@ -1021,7 +1022,6 @@ BUILDERS = {
     "burst": build_burst,
     "backpressure": build_backpressure,
     "apb": build_apb,
-    "lane_disable": build_lane_disable,
     "reset": build_reset,
     "testmode": build_testmode,
     "wrap": build_wrap,
