@@ -43,9 +43,9 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Idle standard-cell power | <= 15% of workload | 7.1% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
 | Stream standard-cell power | <= 40% of workload | 46.3% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
 | Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | own netlist check on R11's netlist |
-| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` in R13 |
-| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` in R13 |
-| Testbench, coverage, mutants | pass | pass: 12 runs; lines 99.7%, branches 96.9%; 28 of 30 and 19 of 20 mutants caught | R13 |
+| Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` on 902c953 |
+| Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` on 902c953 |
+| Testbench, coverage, mutants | pass | pass: 12 runs; lines 99.7%, branches 97.0%; 28 of 30 and 19 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` on 902c953 |
 | Gate-level simulation | pass | pass on the synthesized netlist; the routed netlist's bench does not build (clock loop) | R13 |
 | Scan chains | 8, balanced within 1% | 1,516 to 1,517 flops; shift check passes on seven chains of R13's final netlist and fails on chain 1 (clock loop) | own scan check on R13's netlist |
 | Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
