@@ -178,3 +178,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 9,899
      - ``r14_ungated_chain_trim.rst``
+   * - R15
+     - a48be5a (RTL of 902c953)
+     - global route, stopped with overflow after 26 extra iterations
+     - -0.1 (tree stage)
+     - -0.1
+     - -55.2
+     - 5,380 (trial, 4 iterations)
+     - 
+     - 10,035
+     - ``r15_new_rtl_congestion.rst``
