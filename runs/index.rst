@@ -188,3 +188,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 10,035
      - ``r15_new_rtl_congestion.rst``
+   * - R16
+     - de5000c (RTL of 902c953)
+     - tree stage when recorded; global route to come
+     - 
+     - 
+     - 
+     - 1,019 (trial on the placed database, 4 iterations)
+     - 
+     - 
+     - ``r16_north_pins.rst``
