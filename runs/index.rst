@@ -190,11 +190,11 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - ``r15_new_rtl_congestion.rst``
    * - R16
      - de5000c (RTL of 902c953)
-     - tree stage when recorded; global route to come
-     - 
-     - 
-     - 
+     - global route when recorded
+     - -5.7 (tree stage)
+     - -7.5
+     - -85.8
      - 1,019 (trial on the placed database, 4 iterations)
      - 
-     - 
+     - 10,045
      - ``r16_north_pins.rst``

@@ -61,8 +61,36 @@ A global route of four congestion iterations (``-allow_congestion``), on the pla
 R12's database then routed with no overflow after 16 extra iterations in its stage.
 R16 has about a fifth of R15's overflow and 2.6 times R12's, so its global route is left to run.
 
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R16
+   * - Setup WNS / TNS, func SS
+     - -0.1 ps / -0.1 ps (1)
+     - -5.7 ps / -7.5 ps (3)
+   * - Hold WNS, func FF
+     - -55.2 ps (218)
+     - -85.8 ps (107)
+   * - Skew at SS
+     - 155.1 ps
+     - 197.0 ps (557.4 to 754.4)
+   * - Free-running groups from the mean
+     - +22.5 and -11.9 ps
+     - +2.3 and +10.3 ps
+   * - Cells, area
+     - 65,646, 10,035 um2
+     - 65,503, 10,045 um2
+
+The shift-mode hold stage then left hold at +10.0 ps in both modes.
+The skew grew by 42 ps, and the latest registers (754 ps) were not looked into.
+
 What did not run
 ----------------
 
-At the time of this record R16 was in its tree stage; its global and detailed routes, and any sign-off run, are still to come.
+At the time of this record R16 was in its global route; its detailed route and any sign-off run are still to come.
 Placing the north pins before the first global placement, so that the writer follows them instead of the reverse, has not been tried.

@@ -23,7 +23,7 @@ R14 tried to trim the free-running registers' clock chains in the global route s
 The trims now run in the tree stage.
 R15, the first build of the new RTL, met setup at the tree stage (-0.1 ps on placement estimates, against -28.3 ps in R13), but its global route overflowed on M4 and M6 at the centre, because the stream pins and the writer had landed east of the middle.
 The north pins are now held within 30 um of the middle, which brought the writer from x = 285 to 259 um and a short trial route's overflow from 5,380 to 1,019 (R12's database read 389 and then routed clean).
-R16 builds with them; at the time of this state it was in its tree stage.
+R16 builds with them: its tree stage read -5.7 ps of setup and -85.8 ps of hold on placement estimates, and it was in its global route at the time of this state.
 None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
 
 ## Targets
