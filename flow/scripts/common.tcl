@@ -75,35 +75,24 @@ proc to_um {dbu} {
   return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 }
 
-# Pin sides: stream and event ports on the north edge within 30 um of its middle, where
-# clk and rst_n are fixed, results on the south edge where the centre channel between the
-# queue and bank 2 meets it, APB and test ports on the west edge.
-# Left anywhere on the north edge, the stream pins followed wherever the first global
-# placement put the writer: x 106 to 182 um in R12, 229 to 345 um in R15, where the bank
-# write data then crossed the centre and the global route still had overflow on M4 and M6
-# after 26 extra iterations (R15). Within 100 um of the middle they still went to x 229 to
-# 323 um, with the writer at 287 um, and within 60 um to its east end, with the writer at
-# 276 um (R16). The floorplan's place_pins fits the 144 stream pins into 20 um.
+# Pin sides for the pins that the floorplan does not fix: results on the south edge where
+# the centre channel between the queue and bank 2 meets it, APB and test ports on the west
+# edge.
 proc constrain_pins {} {
   set block [ord::get_db_block]
-  set north {}
   set south {}
   set west {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
     switch -regexp $name {
-      {^(clk|rst_n)$} {}
-      {^(s_axis_|ev_)} { lappend north $name }
+      {^(clk|rst_n|s_axis_.*|ev_.*)$} {}
       {^res_} { lappend south $name }
       {^(apb_|pclk$|presetn$|test_mode$|scan_)} { lappend west $name }
       default { error "no side for port $name" }
     }
   }
   lassign [centre_channel] south_start south_end
-  set middle [to_um [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
-  set_io_pin_constraint -pin_names $north \
-    -region [format "top:%.3f-%.3f" [expr {$middle - 30}] [expr {$middle + 30}]]
   set_io_pin_constraint -pin_names $west -region left:*
   set_io_pin_constraint -pin_names $south \
     -region [format "bottom:%.3f-%.3f" [expr {$south_start + 1}] [expr {$south_end - 1}]]

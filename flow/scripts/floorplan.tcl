@@ -152,14 +152,46 @@ foreach left [lrange $macro_row 0 end-1] right [lrange $macro_row 1 end] {
   odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] $top
 }
 
-# pins
+# north pins
+# The north pins are fixed here, before any placement, so that the writer and the queue
+# are placed under them. Left to place_pins after a first placement, they followed the
+# writer to the east of the middle and the centre congested (R15, R16). The stream pins
+# run west from clk and rst_n at the middle, and the event pins east of them over the
+# centre channel, where the queue's logic sits. Eight M5 tracks apart, the 202 pins span
+# about 80 um, as the stream pins of R12 did.
 set middle [expr {$die_width / 2}]
 set pitch 0.048
-foreach {name offset} {clk 0 rst_n 1} {
+set spacing [expr {8 * $pitch}]
+set north_west {}
+set north_east {}
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+  switch -regexp $bterm {
+    {^s_axis_} { lappend north_west $bterm }
+    {^ev_} { lappend north_east $bterm }
+  }
+}
+set north_pins [list clk 0 rst_n $spacing]
+set offset [expr {-2 * $spacing}]
+foreach name $north_west {
+  lappend north_pins $name $offset
+  set offset [expr {$offset - $spacing}]
+}
+set offset [expr {3 * $spacing}]
+foreach name $north_east {
+  lappend north_pins $name $offset
+  set offset [expr {$offset + $spacing}]
+}
+set pin_span {}
+foreach {name offset} $north_pins {
   set pin_x [expr {0.012 + round(($middle + $offset - 0.012) / $pitch) * $pitch}]
   place_pin -pin_name $name -layer M5 -location [list $pin_x $die_height] \
     -pin_size {0.024 0.192} -force_to_die_boundary
+  lappend pin_span $pin_x
 }
+puts [format "floorplan: %d north pins fixed from x %.2f to %.2f um" [llength $pin_span] \
+  [tcl::mathfunc::min {*}$pin_span] [tcl::mathfunc::max {*}$pin_span]]
+
+# other pins
 constrain_pins
 place_pins -hor_layers M4 -ver_layers M5
 
