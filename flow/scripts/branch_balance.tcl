@@ -287,27 +287,37 @@ proc untimed_gates {root_gate_name} {
   return $gates
 }
 
-proc strip_private_chain {iterm} {
+# A chain can be shared by several shut gates (the queue's and bank 0's observe gates in
+# R17), so a link goes as long as every load below it is one of them.
+proc strip_untimed_chain {iterm gate_names} {
   set net [$iterm getNet]
   set removed 0
   while {1} {
-    set loads 0
+    set loads {}
+    set shared 0
     foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        incr loads
+      if {![$other isInputSignal]} continue
+      if {[[$other getInst] getName] ni $gate_names} {
+        set shared 1
+        break
       }
+      lappend loads $other
     }
     set driver [driver_iterm $net]
-    if {$loads != 1 || $driver eq "" \
+    if {$shared || $driver eq "" \
         || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set buffer [$driver getInst]
     set input_net [[$buffer findITerm A] getNet]
-    $iterm disconnect
+    foreach load $loads {
+      $load disconnect
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
-    $iterm connect $input_net
+    foreach load $loads {
+      $load connect $input_net
+    }
     set net $input_net
     incr removed
   }

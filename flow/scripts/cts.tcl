@@ -146,8 +146,10 @@ foreach pass {1 2 3} {
 }
 
 # gates that are shut in this mode
-foreach gate [untimed_gates [$root_gate getName]] {
-  set removed [strip_private_chain [$gate findITerm CLK]]
+set untimed [untimed_gates [$root_gate getName]]
+set untimed_names [lmap gate $untimed {$gate getName}]
+foreach gate $untimed {
+  set removed [strip_untimed_chain [$gate findITerm CLK] $untimed_names]
   puts "cts: [$gate getName] untimed in func, $removed delay buffers taken out"
 }
 estimate_parasitics -placement
@@ -316,13 +318,15 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
 # (dbNetwork::net in repairDriver), at 8 threads and at 1, while the stitched database
 # before the tree repairs cleanly. The global route stage repairs slew and capacitance.
 
-# The balanced tree is kept as it is. Setup repair would otherwise swap some of its buffers
-# to SLVT and move their branches 20 to 40 ps earlier.
+# The balanced tree's buffers are kept as they are. Setup repair would otherwise swap some
+# of them to SLVT and move their branches 20 to 40 ps earlier. Clock gates stay free, as in
+# the global route stage: hold repair stops with RSZ-3009 when the only loads it would
+# buffer are enables of marked gates (R17).
 set tree_cells [clock_tree_cells {clk pclk}]
 foreach inst $tree_cells {
-  $inst setDoNotTouch 1
+  $inst setDoNotTouch [expr {![is_clock_gate $inst]}]
 }
-puts "cts: [llength $tree_cells] clock tree cells kept from repair"
+puts "cts: [llength $tree_cells] clock tree cells, gates aside, kept from repair"
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 detailed_placement
