@@ -30,10 +30,9 @@ foreach inst [$block getInsts] {
 
 # global route
 # Routing stops at the estimate: congestion is allowed, so the report shows where it is.
-tee -file $report_dir/global_route.log -quiet {
-  global_route -allow_congestion -verbose \
-    -congestion_report_file $report_dir/congestion_markers.rpt
-}
+# tee takes its command without substitution, so the command is built as a list.
+tee -file $report_dir/global_route.log -quiet [list global_route -allow_congestion -verbose \
+  -congestion_report_file $report_dir/congestion_markers.rpt]
 
 set summary [open $report_dir/congestion.txt w]
 puts $summary [format "core %.1f um2, %d cells %.1f um2, macros %.1f um2, utilization %.1f%%" \

@@ -19,9 +19,9 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-tee -file $report_dir/global_route.txt {
-  global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
-}
+# tee takes its command without substitution, so the command is built as a list.
+tee -file $report_dir/global_route.txt [list global_route \
+  -congestion_report_file $report_dir/global_route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 record_figures grt_unrepaired func
 clock_report $report_dir/clock_global_route_unbalanced.rpt

@@ -1,0 +1,108 @@
+R17 North pins fixed before placement
+=====================================
+
+R16 held the stream and event pins in a window at the middle of the north edge, but ``place_pins`` still put them by connectivity after a first global placement made without them, so they kept to the east end of the window with the writer under them.
+R17 fixes the 202 north pins in the floorplan, before any placement, eight M5 tracks apart: the stream pins run west from ``clk`` and ``rst_n`` at the middle, and the event pins east of them (733aa6c).
+The first global placement now sees them.
+The build machine had been replaced, so R17 ran from synthesis, at 14 threads to placement and 8 threads after it.
+
+Placement
+---------
+
+Each try was judged after placement from the mean place of each unit's registers and a global route of four congestion iterations (``-allow_congestion``) on the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Stream pins, x (um)
+     - Writer registers, mean x (um)
+     - M4 overflow
+     - M6 overflow
+     - Total overflow
+   * - R16 (de5000c)
+     - 229 to 253
+     - 259.1
+     - 199
+     - 757
+     - 1,019
+   * - R17, 733aa6c
+     - 167 to 222
+     - 193.9
+     - 174
+     - 412
+     - 635
+   * - R17 try, stream pins split about the middle, event pins west
+     - 195 to 251
+     - 210.2
+     - 152
+     - 605
+     - 789
+   * - R17 try, 733aa6c with placement density 0.50
+     - 167 to 222
+     - 181.4
+     - 198
+     - 726
+     - 998
+
+The two tries were built beside the main run and dropped.
+Spreading the cells lengthened the wires (M6 usage 35.2% against 34.1%) and raised the overflow, so the density stays at 0.62.
+On 733aa6c's placed database the same trial route with 40 iterations left 14 overflow, all of it in one column of gcells at x = 196.7 um in the north band, above bank 1 where the writer and the dispatcher sit, and two at the west edge of bank 2::
+
+   M4              993891        256023           25.76%             1 /  0 /  8
+   M6              993701        306244           30.82%             1 /  0 /  3
+   Total          5666835       1229402           21.69%             3 /  0 / 14
+
+Tree stage
+----------
+
+The first tree stage stopped in hold repair::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'place8152/Y'.
+
+The worst hold path (-440.2 ps before repair) ran from the core reset synchronizer to the test enable of the queue's observe gate, whose clock pin sat at 847 ps behind a chain of 30 delay buffers.
+The tree builder gives a gate that is shut in ``func`` a long chain, since it sees no registers behind it, and the stage takes that chain out again.
+Here one chain fed both the queue's and bank 0's observe gates, so the walk, which stopped at any net with two loads, left it.
+The repair buffer ``place8152`` drove only enables of gates, which the stage had marked ``dont_touch`` with the rest of the tree, and the resizer found nothing it could buffer.
+The stage now leaves the gates free, as the global route stage already did, and takes a chain link out while every load below it is a shut gate (4fdf78f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R17, first stage
+     - R17 (4fdf78f)
+   * - Setup WNS / TNS, func SS
+     - -5.7 ps / -7.5 ps (3)
+     - -0.3 ps / -0.3 ps (1)
+     - -0.3 ps / -0.3 ps (1)
+   * - Hold WNS, func FF
+     - -85.8 ps (107)
+     - -240.7 ps (216)
+     - -46.7 ps (212)
+   * - Skew at SS
+     - 197.0 ps
+     - 
+     - 193.1 ps (585.4 to 778.6)
+   * - Cells, area
+     - 65,503, 10,045 um2
+     - 64,476, 9,954 um2
+     - 64,411, 9,947 um2
+
+The first R17 stage's figures are those it printed before the error.
+Hold repair inserted 2,711 buffers and could not reach its 10 ps margin everywhere.
+The shift-mode hold stage then read +6.6 ps of hold in ``shift``.
+
+Global route
+------------
+
+The global route stage ran all 50 extra iterations (14:38 to 16:29) and then stopped on its own report path::
+
+   [INFO GRT-0102] Start extra iteration 50/50
+   [ERROR ODB-0269] Unable to open $report_dir/global_route_congestion.rpt to write markers
+
+The router writes markers only where overflow is left, so the route did not converge, and the count was never printed.
+``tee`` takes its command without substitution, so a command in braces passed ``$report_dir`` as it stood; the stage and the placed congestion report now build the command as a list.
+A copy of the stage with ``-congestion_iterations 25 -allow_congestion``, started beside it at 15:42 as a fallback, stopped on the same line.
