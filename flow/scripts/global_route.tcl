@@ -19,6 +19,11 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
+# M6 is the only horizontal layer over the macros, where the 512 bank bus wires, the bank
+# write data and the configuration bus cross the centre, and it has no pins to reach there.
+# At 0.15 a four-iteration trial left 635 overflow, 412 of it on M6 over bank 1 and the
+# queue; at 0.05 it left 49 (R17).
+set_global_routing_layer_adjustment M6 0.05
 # tee takes its command without substitution, so the command is built as a list.
 tee -file $report_dir/global_route.txt [list global_route \
   -congestion_report_file $report_dir/global_route_congestion.rpt -verbose]
