@@ -16,6 +16,8 @@ Placement and pins
 
 The block is a 4:1 strip with its long edges north and south.
 The stream, event, clock and reset pins are on the north edge (clock and reset at its middle), the result pins on the south edge at its middle, and the APB and test pins on the west edge.
+The north pins are at fixed places, 0.384 um apart on M5: the stream pins from x = 167.0 to 221.9 um and the event pins from 223.8 to 245.7 um, measured from the die's west edge, with ``clk`` at 222.8 um and ``rst_n`` beside it.
+The other pins are placed by connectivity within their edges, so the LEF abstract gives their places for each build.
 The block should sit with its north edge toward the forward matcher and its south edge toward the verdict stage, so that the 355 ps input and 400 ps output budgets hold on short wires.
 
 Signals use M1 to M7 inside the block.

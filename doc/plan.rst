@@ -311,6 +311,8 @@ The free width is shared out between the strips, the pin channels and the centre
 Where two macros stand back to back, the 2.16 um gap between them is a hard placement blockage, and rows stop 1.08 um short of every macro.
 
 The stream, event, clock and reset pins are on the north edge, with ``clk`` and ``rst_n`` at its middle above the root clock gate.
+The floorplan fixes these 204 pins before any placement, eight M5 tracks (0.384 um) apart: the stream pins run west from ``clk`` and ``rst_n`` (x = 167.0 to 221.9 um) and the event pins east of them (223.8 to 245.7 um), so that the writer is placed under its pins.
+When the pins were placed after a first placement instead, they followed wherever that placement had put the writer, and the centre of the macro row congested (runs R15 and R16).
 The result pins leave through the centre channel, the only place where the south edge is not covered by a macro.
 APB and test pins are on the west edge.
 The writer, queue, dispatcher and crossbar sit in the centre channel and the band above it.

@@ -198,3 +198,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 10,045
      - ``r16_north_pins.rst``
+   * - R17
+     - 4fdf78f, then 83162ca (RTL of 902c953)
+     - global route, 50 extra iterations without convergence; restarted with M6 derated 0.05
+     - -0.3 (tree stage)
+     - -0.3
+     - -46.7
+     - 635 (trial on the placed database, 4 iterations); 49 with M6 derated 0.05
+     - 
+     - 9,947
+     - ``r17_fixed_north_pins.rst``

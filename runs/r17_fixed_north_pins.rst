@@ -106,3 +106,56 @@ The global route stage ran all 50 extra iterations (14:38 to 16:29) and then sto
 The router writes markers only where overflow is left, so the route did not converge, and the count was never printed.
 ``tee`` takes its command without substitution, so a command in braces passed ``$report_dir`` as it stood; the stage and the placed congestion report now build the command as a list.
 A copy of the stage with ``-congestion_iterations 25 -allow_congestion``, started beside it at 15:42 as a fallback, stopped on the same line.
+
+Derating of M6
+--------------
+
+Two more placements with the north pins moved west, so that the writer sat nearer bank 0 and 1's channel as in R12, were no better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Stream pins, x (um)
+     - Writer registers, mean x (um)
+     - Total overflow, four iterations
+   * - 733aa6c
+     - 167 to 222
+     - 193.9
+     - 635
+   * - Event pins next to ``clk``, stream pins west of them
+     - 145 to 200
+     - 178.6
+     - 735
+   * - The same, 20 um further west
+     - 125 to 180
+     - 165.9
+     - 998
+
+Over the macros M1 to M4 are blocked and M6 is the only horizontal layer, with the macro grid's straps every 10.8 um.
+The 512 bank bus wires, the write data of the two banks on the far side of the writer, the event slot bus and the configuration bus to the far lanes all cross the central macros on it, and 412 of the 635 overflow was there.
+The global route stage derated M4 to M7 by 0.15 alike, a margin that is meant for pin access and detours, and M6 over a macro has no pin to reach.
+The same trial on 733aa6c's placement with M6 alone derated 0.05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derating
+     - M4 overflow
+     - M6 overflow, usage
+     - Total overflow
+   * - M4 to M7 0.15
+     - 174
+     - 412, 34.1%
+     - 635
+   * - M6 0.05, others as before
+     - 1
+     - 46, 31.8%
+     - 49
+   * - M6 0.05, M4 0.10
+     - 7
+     - 28, 31.5%
+     - 36
+
+M6 is derated 0.05 from then on, in the global route stage and in the ECO's global route, and M4 keeps 0.15, since M4 reaches pins in the channels and the band.
+The global route stage restarted with it from the tree stage's database at 16:55.

@@ -22,8 +22,11 @@ Its final database holds a clock loop, which fails structure, crossings, constra
 R14 tried to trim the free-running registers' clock chains in the global route stage, and every try stopped there (EST-0104), so it has no database.
 The trims now run in the tree stage.
 R15, the first build of the new RTL, met setup at the tree stage (-0.1 ps on placement estimates, against -28.3 ps in R13), but its global route overflowed on M4 and M6 at the centre, because the stream pins and the writer had landed east of the middle.
-The north pins are now held within 30 um of the middle, which brought the writer from x = 285 to 259 um and a short trial route's overflow from 5,380 to 1,019 (R12's database read 389 and then routed clean).
-R16 builds with them: its tree stage read -5.7 ps of setup and -85.8 ps of hold on placement estimates, and it was in its global route at the time of this state.
+Held within 30 um of the middle (R16), the north pins still followed a first placement to the east end of their window, and R16's global route was stopped unfinished after 22 extra iterations.
+R17 fixes the north pins in the floorplan before any placement, which brought the writer to x = 194 um and a short trial route's overflow to 635.
+Its tree stage now leaves the clock gates free for hold repair and takes out a delay chain shared by two shut observe gates, which took the stage's hold from -240.7 to -46.7 ps at setup -0.3 ps.
+Its global route still did not converge in 50 extra iterations. The trial had put 412 of its 635 overflow on M6, the only horizontal layer over the macros, where the bank buses cross the centre.
+M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route is running again with it.
 None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
 
 ## Targets
@@ -58,8 +61,8 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of bc39067
 
 ## Open items
 
-- No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. R15 stopped in global routing with overflow (R15), and R16 is building with the north pins held at the middle.
-- The north pins keep to the east end of their window, because `place_pins` follows the writer's place from a first global placement made without pins (R16). Placing them before that placement has not been tried, and the congestion at the centre may come back.
+- No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. R15, R16 and R17's first global route did not converge, all with overflow at the centre of the macro row (R15 to R17).
+- The horizontal tracks over the central macros are nearly all used: M6 alone carries the 512 bank bus wires, the bank write data and the configuration bus across them. The lower M6 derating (R17) leaves the detailed router less room there, and it has not yet been seen to route.
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
 - The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
 - Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
