@@ -159,3 +159,61 @@ The same trial on 733aa6c's placement with M6 alone derated 0.05:
 
 M6 is derated 0.05 from then on, in the global route stage and in the ECO's global route, and M4 keeps 0.15, since M4 reaches pins in the channels and the band.
 The global route stage restarted with it from the tree stage's database at 16:55.
+
+After the tree
+--------------
+
+The restarted global route was slow again (18 extra iterations by 17:16), so the same four-iteration trial was run on the tree stage's database, and once more with every hold buffer taken out and its loads joined back to its input net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (M6 derated 0.05)
+     - M4 overflow
+     - M6 overflow
+     - Total overflow
+     - Over bank 1 and the queue (x 180 to 220 um, below the band)
+   * - Placed
+     - 1
+     - 46
+     - 49
+     - 
+   * - After the tree and both hold repairs
+     - 449
+     - 1,083
+     - 1,632
+     - 1,037
+   * - The same without its 3,662 hold buffers
+     - 123
+     - 492
+     - 657
+     - 358
+
+The two hold repairs inserted 3,662 buffers (2,711 in the tree stage, the rest in the shift-mode stage), 2,179 of them between x = 160 and 240 um, and their nets account for about 1,000 of the overflow.
+Following each buffer to the register or macro pin at the end of its chain, 1,132 of them end on scan inputs (``SI``, a ``shift`` path): 482 in the result stage, 460 in the lanes, 88 in the crossbar and 102 elsewhere.
+Of the chains that end on logic rather than straight on a register, the largest groups lead to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or pin behind the logic
+     - Chains
+   * - the writer's ``write_data`` register, from the ungated skid
+     - 502
+   * - the writer's second skid entry, ``entry1_data``
+     - 128
+   * - table write data of the lanes
+     - 94
+   * - the configuration's read-back word and the APB request registers
+     - 150
+
+The skid registers sit outside the root gate and belong to the free-running group whose delay chains the tree stage trims, so they launch early into the writer's gated data register.
+Scan chains are stitched by placement, so neighbours on a chain can hang on branches up to the tree's skew apart (193.1 ps at SS, 130.2 ps at FF).
+The rest of the rise, from 49 to 657, comes with the tree itself, whose nets use M4 to M7 only.
+Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, the queue's east), so everything that crosses the centre there has M6 alone.
+
+What did not run
+----------------
+
+At the time of this record the restarted global route was still running, and no R17 database has been routed in detail or signed off.
+Hold buffers placed with fewer cells (a chain order that follows the tree's branches, the skid on the writer's branch) and clock routing allowed below M4 are not tried.

@@ -26,7 +26,8 @@ Held within 30 um of the middle (R16), the north pins still followed a first pla
 R17 fixes the north pins in the floorplan before any placement, which brought the writer to x = 194 um and a short trial route's overflow to 635.
 Its tree stage now leaves the clock gates free for hold repair and takes out a delay chain shared by two shut observe gates, which took the stage's hold from -240.7 to -46.7 ps at setup -0.3 ps.
 Its global route still did not converge in 50 extra iterations. The trial had put 412 of its 635 overflow on M6, the only horizontal layer over the macros, where the bank buses cross the centre.
-M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route is running again with it.
+M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route was restarted with it.
+After the tree, though, the same trial reads 1,632, about 1,000 of it from the nets of 3,662 hold buffers at the centre, so the next work is fewer hold buffers there rather than more routing iterations.
 None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
 
 ## Targets
@@ -63,6 +64,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of bc39067
 
 - No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. R15, R16 and R17's first global route did not converge, all with overflow at the centre of the macro row (R15 to R17).
 - The horizontal tracks over the central macros are nearly all used: M6 alone carries the 512 bank bus wires, the bank write data and the configuration bus across them. The lower M6 derating (R17) leaves the detailed router less room there, and it has not yet been seen to route.
+- The two hold repairs insert 3,662 buffers, 2,179 of them at the centre, and a short trial route of the tree stage's database reads 1,632 overflow with them and 657 without (49 on the placed database). 1,132 end on scan inputs in `shift`, where chains stitched by placement join registers on branches up to the tree's skew apart, and 630 chains feed the writer's data registers from its ungated skid, which the tree stage's trims make early (R17).
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
 - The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
 - Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
