@@ -207,7 +207,8 @@ Of the chains that end on logic rather than straight on a register, the largest 
    * - the configuration's read-back word and the APB request registers
      - 150
 
-The skid registers sit outside the root gate and belong to the free-running group whose delay chains the tree stage trims, so they launch early into the writer's gated data register.
+The skid registers sit outside the root gate, on the ungated trunk whose delay chains the tree stage trims, and they launch early into the writer's data register behind the root gate.
+On the tree stage's database at FF, ``u_writer.entry1_data[5]`` is clocked at 344.9 ps through 14 delay buffers and its own gate, and ``u_writer.write_data[5]`` at 415.9 ps through the root gate and the writer's row gate, against a register mean of 396.0 ps, so a 64 ps path between them still needs a hold buffer.
 Scan chains are stitched by placement, so neighbours on a chain can hang on branches up to the tree's skew apart (193.1 ps at SS, 130.2 ps at FF).
 The rest of the rise, from 49 to 657, comes with the tree itself, whose nets use M4 to M7 only.
 Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, the queue's east), so everything that crosses the centre there has M6 alone.
