@@ -213,8 +213,10 @@ Scan chains are stitched by placement, so neighbours on a chain can hang on bran
 The rest of the rise, from 49 to 657, comes with the tree itself, whose nets use M4 to M7 only.
 Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, the queue's east), so everything that crosses the centre there has M6 alone.
 
+``signoff run --early`` on R17's placed database passed lock, placement, constrained, exceptions and sdc (5 passed, the rest not run, as in an early run).
+
 What did not run
 ----------------
 
 At the time of this record the restarted global route was still running, and no R17 database has been routed in detail or signed off.
-Hold buffers placed with fewer cells (a chain order that follows the tree's branches, the skid on the writer's branch) and clock routing allowed below M4 are not tried.
+Ways to need fewer hold buffers (a scan order that follows the tree's branches after it is built, the skid's gates on the writer's branch) and clock routing below M4 have not been tried.
