@@ -178,6 +178,11 @@ The restarted global route was slow again (18 extra iterations by 17:16), so the
      - 46
      - 49
      - 
+   * - Scan chains stitched
+     - 25
+     - 122
+     - 157
+     - 
    * - After the tree and both hold repairs
      - 449
      - 1,083
@@ -210,7 +215,9 @@ Of the chains that end on logic rather than straight on a register, the largest 
 The skid registers sit outside the root gate, on the ungated trunk whose delay chains the tree stage trims, and they launch early into the writer's data register behind the root gate.
 On the tree stage's database at FF, ``u_writer.entry1_data[5]`` is clocked at 344.9 ps through 14 delay buffers and its own gate, and ``u_writer.write_data[5]`` at 415.9 ps through the root gate and the writer's row gate, against a register mean of 396.0 ps, so a 64 ps path between them still needs a hold buffer.
 Scan chains are stitched by placement, so neighbours on a chain can hang on branches up to the tree's skew apart (193.1 ps at SS, 130.2 ps at FF).
-The rest of the rise, from 49 to 657, comes with the tree itself, whose nets use M4 to M7 only.
+The scan wiring (68,415 um) adds about 110, and the tree stage's own work about 500 more.
+That part does not come from the tree's layers: with clock nets allowed on M2 to M7 the database without hold buffers read 684 instead of 657.
+It has not been split further between the tree's wires, its 3,700 cells and the legalization moves around them.
 Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, the queue's east), so everything that crosses the centre there has M6 alone.
 
 ``signoff run --early`` on R17's placed database passed lock, placement, constrained, exceptions and sdc (5 passed, the rest not run, as in an early run).
@@ -219,4 +226,4 @@ What did not run
 ----------------
 
 At the time of this record the restarted global route was still running, and no R17 database has been routed in detail or signed off.
-Ways to need fewer hold buffers (a scan order that follows the tree's branches after it is built, the skid's gates on the writer's branch) and clock routing below M4 have not been tried.
+Ways to need fewer hold buffers (a scan order that follows the tree's branches after it is built, the skid's gates on the writer's branch) have not been tried.
