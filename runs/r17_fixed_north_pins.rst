@@ -163,7 +163,7 @@ The global route stage restarted with it from the tree stage's database at 16:55
 After the tree
 --------------
 
-The restarted global route was slow again (18 extra iterations by 17:16), so the same four-iteration trial was run on the tree stage's database, and once more with every hold buffer taken out and its loads joined back to its input net:
+The restarted global route was slow again (18 extra iterations by 17:16), so the same four-iteration trial was run on the stitched database, on the database after the tree and the shift-mode hold stage, and on that one again with every hold buffer taken out and its loads joined back to its input net:
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ Of the chains that end on logic rather than straight on a register, the largest 
      - 150
 
 The skid registers sit outside the root gate, on the ungated trunk whose delay chains the tree stage trims, and they launch early into the writer's data register behind the root gate.
-On the tree stage's database at FF, ``u_writer.entry1_data[5]`` is clocked at 344.9 ps through 14 delay buffers and its own gate, and ``u_writer.write_data[5]`` at 415.9 ps through the root gate and the writer's row gate, against a register mean of 396.0 ps, so a 64 ps path between them still needs a hold buffer.
+On the tree stage's database at FF, ``u_writer.entry1_data[5]`` is clocked at 344.9 ps through 14 delay buffers and its own gate, and ``u_writer.write_data[5]`` at 415.9 ps through the root gate and the writer's row gate, against a register mean of 396.0 ps, and the 64 ps path between them, with one hold buffer already in it, misses hold by 7.6 ps.
 Scan chains are stitched by placement, so neighbours on a chain can hang on branches up to the tree's skew apart (193.1 ps at SS, 130.2 ps at FF).
 The scan wiring (68,415 um) adds about 110, and the tree stage's own work about 500 more.
 That part does not come from the tree's layers: with clock nets allowed on M2 to M7 the database without hold buffers read 684 instead of 657.
