@@ -64,7 +64,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of bc39067
 
 - No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. R15, R16 and R17's first global route did not converge, all with overflow at the centre of the macro row (R15 to R17).
 - The horizontal tracks over the central macros are nearly all used: M6 alone carries the 512 bank bus wires, the bank write data and the configuration bus across them. The lower M6 derating (R17) leaves the detailed router less room there, and it has not yet been seen to route.
-- The two hold repairs insert 3,662 buffers, 2,179 of them at the centre, and a short trial route of the tree stage's database reads 1,632 overflow with them and 657 without (49 on the placed database). 1,132 end on scan inputs in `shift`, where chains stitched by placement join registers on branches up to the tree's skew apart, and 630 chains feed the writer's data registers from its ungated skid, which the tree stage's trims make early (R17).
+- The two hold repairs insert 3,662 buffers, 2,179 of them at the centre, and a short trial route of the tree stage's database reads 1,632 overflow with them and 657 without (49 on the placed database and 157 after scan stitching, so the tree stage's own work adds about 500 that are not yet explained). 1,132 end on scan inputs in `shift`, where chains stitched by placement join registers on branches up to the tree's skew apart, and 630 chains feed the writer's data registers from its ungated skid, which the tree stage's trims make early (R17).
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
 - The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
 - Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
