@@ -15,7 +15,7 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
 Four have followed, each listed with its reason in `doc/plan.rst`: a disabled lane reads as idle with an event parked in its slot (the random bench's failing seed), the table strobes, read-back word and idle flags between the configuration and the lanes are registered at both ends, each quarter of a lane's current row has its own copy of the buffer select, and a lane's `slot_free` no longer closes a loop through the queue.
 A table read now takes 8 `pclk` cycles, the interface's limit.
-The RTL passes its testbench, coverage and mutation checks, and CI passes on bc39067.
+The RTL passes its testbench, coverage and mutation checks, and CI passes on 0111173.
 
 The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc34a with `ECO=0`), whose `signoff` run ends `SIGNOFF FAIL`.
 Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
@@ -58,7 +58,7 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of bc39067 with an empty HOME: 7 steps passed, 0 failed, in 2,016 s at 8 threads, beside a layout run, against an aim of 20 minutes.
+The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173 with an empty HOME: 7 steps passed, 0 failed, in 1,835 s at 8 threads (the flow through placement 1,645 s of it), beside a global route, against an aim of 20 minutes.
 
 ## Open items
 
@@ -79,7 +79,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of bc39067
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
-- CI took 2,016 s on bc39067 beside a layout run at 14 threads, against an aim of 20 minutes; the flow through placement takes 1,830 s of it.
+- CI took 1,835 s on 0111173 beside a global route, against an aim of 20 minutes; the flow through placement takes 1,645 s of it.
 
 ## Tools
 
