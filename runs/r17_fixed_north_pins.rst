@@ -225,5 +225,5 @@ Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, 
 What did not run
 ----------------
 
-At the time of this record the restarted global route was still running, and no R17 database has been routed in detail or signed off.
+At the time of this record the restarted global route was in its 43rd extra iteration (18:14) without having converged, and no R17 database has been routed in detail or signed off.
 Ways to need fewer hold buffers (a scan order that follows the tree's branches after it is built, the skid's gates on the writer's branch) have not been tried.
