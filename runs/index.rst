@@ -200,7 +200,7 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - ``r16_north_pins.rst``
    * - R17
      - 4fdf78f, then 83162ca (RTL of 902c953)
-     - global route, 50 extra iterations without convergence; restarted with M6 derated 0.05
+     - global route, twice 50 extra iterations without convergence, the second with M6 derated 0.05 (563 left)
      - -0.3 (tree stage)
      - -0.3
      - -46.7

@@ -225,5 +225,12 @@ Over bank 1 and the queue there is no pin for 35.6 um (bank 1's pins face west, 
 What did not run
 ----------------
 
-At the time of this record the restarted global route was in its 43rd extra iteration (18:14) without having converged, and no R17 database has been routed in detail or signed off.
+The restarted global route ended at 18:33 after all 50 extra iterations with 563 overflow, and the stage stopped::
+
+   M4              993891        294929           29.67%             4 /  0 / 108
+   M6             1132172        378740           33.45%             3 /  0 / 384
+   Total          5805107       1458134           25.12%            13 /  2 / 563
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+No R17 database has been routed in detail or signed off.
 Ways to need fewer hold buffers (a scan order that follows the tree's branches after it is built, the skid's gates on the writer's branch) have not been tried.

@@ -26,7 +26,7 @@ Held within 30 um of the middle (R16), the north pins still followed a first pla
 R17 fixes the north pins in the floorplan before any placement, which brought the writer to x = 194 um and a short trial route's overflow to 635.
 Its tree stage now leaves the clock gates free for hold repair and takes out a delay chain shared by two shut observe gates, which took the stage's hold from -240.7 to -46.7 ps at setup -0.3 ps.
 Its global route still did not converge in 50 extra iterations. The trial had put 412 of its 635 overflow on M6, the only horizontal layer over the macros, where the bank buses cross the centre.
-M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route was restarted with it; it had not converged after 43 extra iterations.
+M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route was restarted with it; it ended with 563 overflow after 50 extra iterations (M6 384, M4 108).
 After the tree, though, the same trial reads 1,632, about 1,000 of it from the nets of 3,662 hold buffers at the centre, so the next work is fewer hold buffers there rather than more routing iterations.
 None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
 
