@@ -4,7 +4,8 @@
 # stamped by content like the front-end stages.
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BACK_END_TCL = $(COMMON_TCL) flow/scripts/figures.tcl flow/scripts/clock_report.tcl
+BACK_END_TCL = $(COMMON_TCL) flow/scripts/figures.tcl flow/scripts/clock_report.tcl \
+  flow/scripts/repair_hold.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEW_CORNERS = slow typical fast
 REPORT_STAGES = cts shift_hold global_route route $(if $(filter 0,$(ECO)),,eco) final

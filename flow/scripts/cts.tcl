@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/repair_hold.tcl
 source flow/scripts/figures.tcl
 source flow/scripts/branch_balance.tcl
 load_stage stitch
@@ -328,7 +329,7 @@ foreach inst $tree_cells {
 }
 puts "cts: [llength $tree_cells] clock tree cells, gates aside, kept from repair"
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
+repair_hold 5 -max_iterations 800 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,6 +7,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/repair_hold.tcl
 source flow/scripts/branch_balance.tcl
 source flow/scripts/routed.tcl
 load_stage route
@@ -193,7 +194,7 @@ if {$::env(ECO_TIMING)} {
     puts "eco: design repair stopped: $message"
   }
   record_figures eco_design func
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
+  if {[catch {repair_hold 5 -max_buffer_percent 4 -verbose} message]} {
     puts "eco: func hold repair stopped: $message"
   }
 }

@@ -7,6 +7,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/repair_hold.tcl
 load_stage cts
 set_wire_rc -clock -layer M5
 
@@ -158,7 +159,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # repair
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 5 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
