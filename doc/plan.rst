@@ -393,6 +393,11 @@ Every macro input needs 50 ps of hold at every corner.
 Buffering all 1,536 bank write-data pins would cost about 2,000 cells and a tenth of the stream run's power, so the macros' clock pins are planned about 60 ps ahead of the flops instead.
 The flop-to-macro setup paths are short and pay for it.
 
+The 5% early and late derates cost a hold path about 10% of the clock delay that its two ends do not share.
+A skid register and the writer's data register part at the top of the tree, one above the root gate and one below it, so that path loses about 30 ps at FF even with both branches balanced.
+The tree and shift stages repair hold with the kit's HB delay cells, about 40 ps each at FF for the area of a BUFx2, and a margin of 5 ps on top of the 8 ps uncertainty.
+The delay cells are weak drivers, so only the hold repair may use them.
+
 Port budgets count from the mean clock arrival at the registers: 355 ps into the stream, event and result inputs and 400 ps out of every output, against the neighbours' flops.
 Every output comes straight from a flop and every input goes to a flop or a short decode, so the ports need only a buffer and the wire to the edge.
 

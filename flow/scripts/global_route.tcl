@@ -24,8 +24,13 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # At 0.15 a four-iteration trial left 635 overflow, 412 of it on M6 over bank 1 and the
 # queue; at 0.05 it left 49 (R17).
 set_global_routing_layer_adjustment M6 0.05
+# About 2,150 to 2,450 nets cross each vertical line between x = 185 and 230 um, against
+# about 2,240 horizontal tracks there: M6 over the macros, and M2, M4 and M6 in the north
+# band (R18). R18's first global route ended with 116 overflow after 50 extra iterations,
+# so every call of the stage allows congestion, and the detailed router takes what is left.
+# grt resets the setting on every global_route call, incremental ones too.
 # tee takes its command without substitution, so the command is built as a list.
-tee -file $report_dir/global_route.txt [list global_route \
+tee -file $report_dir/global_route.txt [list global_route -allow_congestion \
   -congestion_report_file $report_dir/global_route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 record_figures grt_unrepaired func
@@ -42,7 +47,7 @@ foreach inst $tree_cells {
 }
 detailed_placement
 foreach {pass kind} {4 branches 5 leaves 6 leaves} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   if {$kind eq "branches"} {
     balance_branches u_clock_reset.u_root_gate.u_cell 12.0 \
       $report_dir/clock_branches_$pass.rpt $pass
@@ -50,7 +55,7 @@ foreach {pass kind} {4 branches 5 leaves 6 leaves} {
     balance_leaves 15.0 $report_dir/clock_leaves_$pass.rpt $pass
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 # Clock gates stay free: repair_timing stops with ODB-0370 when it buffers the enable of a
@@ -66,17 +71,17 @@ record_figures grt_balanced func
 
 # repair
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 # Hold is left to the ECO on the routed wires. Here it stalled twice on scan inputs whose
 # capture flops hang far from their leaf buffers, adding buffers without gain (R06, R10).
 repair_timing -setup -repair_tns 100 -verbose
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 record_figures grt_legalized func
 
@@ -84,9 +89,9 @@ record_figures grt_legalized func
 # stand where the repair put them only roughly. A second round works on the legal
 # placement and changes far fewer cells.
 repair_timing -setup -repair_tns 100 -verbose
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
