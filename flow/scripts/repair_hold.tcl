@@ -1,8 +1,8 @@
 # Hold repair with the kit's delay cells
 #
 # The xp67 cells stay out of every other repair, since they are weak drivers. HB4xp67 gives
-# about 40 ps at the fast corner against 19 ps for BUFx2 in a similar area. With a 10 ps
-# margin, a repair of R17's tree needed 1,928 of them instead of 2,799 BUFx2 (R18).
+# about 40 ps at the fast corner against 19 ps for BUFx2 in a similar area, and with it a
+# repair of R17's tree needed 1,928 cells instead of 2,799.
 
 proc repair_hold {margin args} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
