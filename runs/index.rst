@@ -208,3 +208,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 9,947
      - ``r17_fixed_north_pins.rst``
+   * - R18
+     - a6571f3, then 065f69e (RTL of 902c953)
+     - global route with congestion allowed (116 overflow after 50 extra iterations)
+     - +0.2 (tree stage); -339.5 on the first global route
+     - 0 (tree stage)
+     - -13.4 (tree stage)
+     - 827 (trial on the tree stage's database, 4 iterations); 116 after 50
+     - 
+     - 9,901 (shift-mode stage)
+     - ``r18_hold_cells_and_congestion.rst``

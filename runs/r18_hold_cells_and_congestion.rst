@@ -1,0 +1,150 @@
+R18 Hold repair with delay cells, and a global route with congestion allowed
+===========================================================================
+
+R17 showed that the two hold repairs after the clock tree put 3,662 buffers into a centre that was already short of horizontal tracks.
+R18 repairs hold with the kit's delay cells (a6571f3), measures how many nets cross the centre, and takes the build through the global route with the congestion that is left (065f69e).
+The placement is R17's (733aa6c's floorplan and pins), rebuilt by the same stages, at 8 threads.
+
+Hold repair
+-----------
+
+The 5% early and late derates take about 10% of the clock delay that the two ends of a hold path do not share.
+On R17's tree the writer's skid register ``entry1_data[5]`` is clocked through 14 delay buffers above its own gate, and the writer's ``write_data[5]`` through the root gate, 6 delay buffers and the row gate.
+The two branches part right below ``clkbuf_1_1_0_clk``, so 263 ps of the launch clock and 322 ps of the capture clock at FF are not shared, and the path pays about 30 ps of hold even though both branches are within 20 ps of the register mean.
+
+With all 3,662 hold buffers of R17's shift-mode database taken out and their loads joined back to their input nets, 1,060 endpoints missed hold at FF in ``func`` (530 of them by more than 20 ps) and 1,160 in ``shift``.
+The largest groups in ``func`` were the writer's data registers (431), the result stage's scan inputs (142), lane registers (131 on ``D``, 85 on ``SI``) and the queue (108).
+Three repairs of that database in ``func`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair
+     - Cells inserted
+     - Worst hold left (ps)
+   * - BUFx2, 10 ps margin (as in R17)
+     - 2,799
+     - -85.1
+   * - HB delay cells allowed, 10 ps margin
+     - 1,928 (all HB4xp67)
+     - -48.4
+   * - HB delay cells allowed, 4 ps margin
+     - 1,268
+     - -48.4
+
+HB4xp67 gives about 40 ps at FF for the area of a BUFx2, which gives 19 ps, and the resizer picks the buffer with the most delay per area.
+The xp67 cells are weak drivers and stay out of every other repair, so the tree stage, the shift-mode stage and the ECO release them only for their hold repair, with a 5 ps margin on top of the SDC's 8 ps uncertainty (a6571f3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R17 (4fdf78f)
+     - R18 (a6571f3)
+   * - Hold cells, tree stage and shift-mode stage
+     - 2,711 and 951 (BUFx2)
+     - 1,313 and 171 (all but two HB4xp67)
+   * - Setup WNS / TNS, func SS, tree stage
+     - -0.3 ps / -0.3 ps (1)
+     - +0.2 ps / 0
+   * - Hold WNS / TNS, func FF, tree stage
+     - -46.7 ps (212)
+     - -13.4 ps / -19.2 ps (5)
+   * - Hold WNS, shift FF, after the shift-mode stage
+     - +6.6 ps
+     - +5.0 ps
+   * - Cells, area after the shift-mode stage
+     - 64,411, 9,947 um2 (tree stage)
+     - 63,184, 9,901 um2
+   * - Four-iteration trial route of the shift-mode database (M4, M6, total)
+     - 449, 1,083, 1,632
+     - 181, 590, 827
+
+Nets across the centre
+----------------------
+
+In the trial the overflow sits over bank 1 and the queue (x = 190 to 210 um, 460 of 799 in the marked gcells) and over bank 2 (x = 240 to 260 um, 195), at every height from the south edge to the band.
+Over a macro M1 to M4 are blocked, so a net that crosses it must use M6 there, or M2, M4 and M6 in the north band above the macros.
+Counted from the layer pitches and the derates, that is about 2,200 to 2,300 horizontal tracks across any vertical line through the centre.
+The number of nets whose pins lie on both sides of such a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - x = 150
+     - x = 185
+     - x = 200
+     - x = 215
+     - x = 230
+     - x = 250
+   * - R17 stitched
+     - 1,007
+     - 1,924
+     - 2,021
+     - 2,142
+     - 2,259
+     - 1,696
+   * - R18 after the shift-mode stage
+     - 1,084
+     - 2,089
+     - 2,145
+     - 2,277
+     - 2,454
+     - 1,879
+
+Following each net at x = 215 um back through buffers to its source register and forward to its loads, the largest groups are the four bank buses from the crossbar's output registers to the lanes' row buffer selects (571), logic of the central units that straddles the line (310), bus selects to row buffers (131), the writer's data to banks 2 and 3 (129), the table write data from the configuration to all eight tables (127) and the lanes' results to the result stage (125).
+The first of these groups and the last three are part of the plan, about 950 nets that must cross the centre wherever the cells stand.
+
+The cells crowd the middle of the block: the strips at the two ends of the macro row hold 7% (west) and 0% (east) of their rows' area in cells, and the band west of x = 100 um and east of x = 340 um under 0.5%, against 55% to 68% between x = 160 and 260 um.
+A wider centre channel was tried beside the main run, with the two end strips' width given to it, so that it grew from 15.4 to 42.1 um (x = 212.25 to 254.38 um).
+The result stage then stood mostly in the centre channel (1,196 of its named cells against 397), but the trial route read 1,044 (M4 248, M6 731), with the overflow over bank 1 (x = 170 to 190 um) and bank 2 (x = 250 to 270 um), and 2,600 nets crossed x = 215 um.
+The floorplan was left as it was.
+
+Global route
+------------
+
+The global route stage ran all 50 extra iterations from 20:02 to 21:19 and stopped::
+
+   M2              576455        179187           31.08%             1 /  0 / 9
+   M4              993891        290850           29.26%             3 /  0 / 69
+   M5             1185140        232261           19.60%             1 /  1 / 9
+   M6             1132172        376783           33.28%             1 /  0 / 23
+   M7              960742         42993            4.47%             1 /  1 / 6
+   Total          5805107       1425528           24.56%             7 /  2 / 116
+   [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+R17 had ended at 563 with the same settings.
+R15 to R18 are four attempts at a global route without overflow, each on a separate cause (pin placement, pin order, the M6 derating and the hold cells), and the cut count above leaves little room for a fifth without a change of plan.
+The stage therefore allows congestion on every call (065f69e), and the detailed router takes the 116 that are left, so that the new RTL gets its first full sign-off run with every miss known.
+
+With congestion allowed the first global route ended as before (116 overflow, 01:22:13 of routing), and the stage went on to balance the tree on the routes' parasitics and to repair.
+The routes' detours took the tree's skew from 193.1 ps on placement estimates to 385.6 ps at SS, and the gate and leaf balance passes then made it worse instead of better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the global route stage
+     - Register clock at SS, min / mean / max (ps)
+     - Skew SS / FF (ps)
+     - Setup WNS, func SS (ps)
+     - Hold WNS, func FF (ps)
+   * - Tree stage, placement estimates
+     - 585.4 / 625.5 / 778.6
+     - 193.1 / 130.2
+     - +0.2
+     - -13.4
+   * - First global route, before any change
+     - 640.9 / 747.6 / 1,026.5
+     - 385.6 / 358.7
+     - -339.5 (655 endpoints)
+     - -187.8 (2,697)
+   * - After one gate and two leaf balance passes
+     - 671.3 / 779.1 / 1,162.2
+     - 490.9 / 551.6
+     - -328.0 (684)
+     - -420.1 (1,722)
+
+The balance passes judge each gate and leaf against the register mean on the global routes' parasitics, and on congested routes a moved net can take a detour of its own, which the next estimate shows only after the move.
+Which branches grew late has not yet been traced.

@@ -15,20 +15,15 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
 Four have followed, each listed with its reason in `doc/plan.rst`: a disabled lane reads as idle with an event parked in its slot (the random bench's failing seed), the table strobes, read-back word and idle flags between the configuration and the lanes are registered at both ends, each quarter of a lane's current row has its own copy of the buffer select, and a lane's `slot_free` no longer closes a loop through the queue.
 A table read now takes 8 `pclk` cycles, the interface's limit.
-The RTL passes its testbench, coverage and mutation checks, and CI passes on 0111173.
+The RTL passes its testbench, coverage and mutation checks, and CI passes on 7ded1b9.
 
 The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc34a with `ECO=0`), whose `signoff` run ends `SIGNOFF FAIL`.
 Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
-R14 tried to trim the free-running registers' clock chains in the global route stage, and every try stopped there (EST-0104), so it has no database.
-The trims now run in the tree stage.
-R15, the first build of the new RTL, met setup at the tree stage (-0.1 ps on placement estimates, against -28.3 ps in R13), but its global route overflowed on M4 and M6 at the centre, because the stream pins and the writer had landed east of the middle.
-Held within 30 um of the middle (R16), the north pins still followed a first placement to the east end of their window, and R16's global route was stopped unfinished after 22 extra iterations.
-R17 fixes the north pins in the floorplan before any placement, which brought the writer to x = 194 um and a short trial route's overflow to 635.
-Its tree stage now leaves the clock gates free for hold repair and takes out a delay chain shared by two shut observe gates, which took the stage's hold from -240.7 to -46.7 ps at setup -0.3 ps.
-Its global route still did not converge in 50 extra iterations. The trial had put 412 of its 635 overflow on M6, the only horizontal layer over the macros, where the bank buses cross the centre.
-M6 is now derated 0.05 instead of 0.15 in global routing, which took the trial from 635 to 49, and R17's global route was restarted with it; it ended with 563 overflow after 50 extra iterations (M6 384, M4 108).
-After the tree, though, the same trial reads 1,632, about 1,000 of it from the nets of 3,662 hold buffers at the centre, so the next work is fewer hold buffers there rather than more routing iterations.
-None of the layout figures below is from the new RTL, and every open item is listed in `signoff/pending`.
+No build of the later RTL has been routed in detail yet.
+R15 to R17 each fixed one cause of overflow at the centre of the macro row (where the writer lands, how the north pins are ordered, the derating of M6), and each global route still ended with overflow.
+R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17.
+About 2,150 to 2,450 nets cross the centre of the block against roughly 2,200 to 2,300 horizontal tracks there, some 950 of them by the plan itself (bank buses, table write data, write data, results), so the global route stage now goes on with the overflow that is left (R18).
+Every open item is listed in `signoff/pending`.
 
 ## Targets
 
@@ -43,7 +38,7 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Clock-pin slew | 60 ps | 505 of 12,115 pins over at TT, worst 274 ps | R13 at 02dc34a (ECO=0) |
 | Port register skew | 44.4 ps | 51.3 ps at SS, 45.7 at TT, 64.3 at FF (6, 1 and 172 of 568 registers over) | R13 at 02dc34a (ECO=0) |
 | Cells | about 48,000 (estimate) | 57,467 after synthesis with LANES = 8, 65,715 routed | R08 at 56bb2b5, R13 |
-| Outline | 4:1 from 52% utilization | core 441.342 x 110.160 um, die 445.662 x 114.480 um | floorplan of 56bb2b5 |
+| Outline | 4:1 from 52% utilization | core 441.342 x 110.160 um, die 445.662 x 114.480 um at the freeze; 441.018 x 110.430 um core from the RTL of 902c953 | floorplan of 56bb2b5; R18 |
 | Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations | R13 |
 | SLVT cells | <= 25% | 10.6% routed | own netlist check on R11's netlist |
 | Static IR drop at workload power | <= 2.4% | 5.74% on VDD, 4.51% on VSS; 2.71% and 2.86% on the same database with feed points along the straps under each bump; the filled M8 and M9 not yet measured | R11; `signoff --only ir` in R12 |
@@ -58,18 +53,19 @@ Figures that R13 could not measure are R11's or R12's, as named.
 | Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173 with an empty HOME: 7 steps passed, 0 failed, in 1,835 s at 8 threads (the flow through placement 1,645 s of it), beside a global route, against an aim of 20 minutes.
+The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173 with an empty HOME: 7 steps passed, 0 failed, in 1,835 s at 8 threads (the flow through placement 1,645 s of it), beside a global route, against an aim of 20 minutes. CI on 7ded1b9 passed in 1,948 s.
 
 ## Open items
 
-- No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. R15, R16 and R17's first global route did not converge, all with overflow at the centre of the macro row (R15 to R17).
-- The horizontal tracks over the central macros are nearly all used: M6 alone carries the 512 bank bus wires, the bank write data and the configuration bus across them. The lower M6 derating (R17) leaves the detailed router less room there, and it has not yet been seen to route.
-- The two hold repairs insert 3,662 buffers, 2,179 of them at the centre, and a short trial route of the tree stage's database reads 1,632 overflow with them and 657 without (49 on the placed database and 157 after scan stitching, so the tree stage's own work adds about 500 that are not yet explained). 1,132 end on scan inputs in `shift`, where chains stitched by placement join registers on branches up to the tree's skew apart, and 630 chains feed the writer's data registers from its ungated skid, which the tree stage's trims make early (R17).
+- No routed layout has the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO yet. Global routes of the new RTL ended with overflow at the centre of the macro row in R15 to R18, 116 in R18 after 50 extra iterations.
+- About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,200 to 2,300 horizontal tracks (M6 over the macros, M2, M4 and M6 in the band). About 950 of them cross by the plan itself: the four bank buses, the table write data from the configuration to all eight tables, the write data of banks 2 and 3 and the lanes' results (R18). A routable centre needs fewer of these or more room, which changes the plan. A wider centre channel, taken from the empty strips at the ends of the macro row, made it worse (R18).
+- On the congested global routes the tree's skew grew from 193 ps (placement estimates) to 386 ps at SS, and the gate and leaf balance on those routes took it to 491 ps at SS and 552 ps at FF (R18).
+- The floorplan derives the outline from the synthesized cell area at 52%, so the four RTL changes after the freeze moved it from the frozen 441.342 x 110.160 um core to 441.018 x 110.430 um, on which R15 to R18 were built. The outline should be taken as fixed figures, which rebuilds every stage.
 - Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
 - The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
 - Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
 - The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates (-161.8 ps in R13 at SS, -472.2 ps before repair in R14's trial). Registering it costs a cycle of the latency budget (136 of 140), which changes the plan, so it waits for a review.
-- Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires.
+- Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires. The tree and shift stages now repair hold with HB delay cells (R18).
 - Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.
 - Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured (R13's activity simulation does not build).
 - Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
@@ -79,7 +75,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
-- CI took 1,835 s on 0111173 beside a global route, against an aim of 20 minutes; the flow through placement takes 1,645 s of it.
+- CI took 1,835 s on 0111173 beside a global route and 1,948 s on 7ded1b9, against an aim of 20 minutes; the flow through placement takes 1,645 s of the first.
 
 ## Tools
 
