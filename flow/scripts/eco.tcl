@@ -254,11 +254,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of all $destroyed routed signal nets destroyed"
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-# M6 as in the global route stage
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.0
 global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # detailed route

@@ -14,21 +14,18 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # route
-# M8 and M9 carry power only. The lower layers are derated more, which leaves the router
-# room for pin access on M2 and M3 and lifts the long nets.
-set_global_routing_layer_adjustment M2 0.5
+# M8 and M9 carry power only. About 2,150 to 2,450 nets cross each vertical line between
+# x = 185 and 230 um, where M6 over the macros and M2, M4 and M6 in the north band are the
+# only horizontal tracks (R18). M2 keeps 0.3 of its tracks back for pin access, near the
+# platform's 0.25, and M6 none, since over a macro it reaches no pin. With M2 at 0.5 and M6 at
+# 0.05 the global route ended with 116 overflow after 50 extra iterations, and a
+# four-iteration trial of the same database read 827 against 105 with these figures (R18).
+set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-# M6 is the only horizontal layer over the macros, where the 512 bank bus wires, the bank
-# write data and the configuration bus cross the centre, and it has no pins to reach there.
-# At 0.15 a four-iteration trial left 635 overflow, 412 of it on M6 over bank 1 and the
-# queue; at 0.05 it left 49 (R17).
-set_global_routing_layer_adjustment M6 0.05
-# About 2,150 to 2,450 nets cross each vertical line between x = 185 and 230 um, against
-# about 2,240 horizontal tracks there: M6 over the macros, and M2, M4 and M6 in the north
-# band (R18). R18's first global route ended with 116 overflow after 50 extra iterations,
-# so every call of the stage allows congestion, and the detailed router takes what is left.
-# grt resets the setting on every global_route call, incremental ones too.
+set_global_routing_layer_adjustment M6 0.0
+# Any overflow that is left goes to the detailed router, so every call of the stage allows
+# congestion. grt resets that setting on every global_route call, incremental ones too.
 # tee takes its command without substitution, so the command is built as a list.
 tee -file $report_dir/global_route.txt [list global_route -allow_congestion \
   -congestion_report_file $report_dir/global_route_congestion.rpt -verbose]
