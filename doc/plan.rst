@@ -319,7 +319,7 @@ The writer, queue, dispatcher and crossbar sit in the centre channel and the ban
 
 A wire that crosses the centre of the block runs on M6 over the macros, or on M2, M4 and M6 in the band, which gives roughly 2,200 to 2,300 horizontal tracks.
 The bank buses, the table write data, the write data of banks 2 and 3 and the lanes' results take about 950 of them, and with the central units' own wiring 2,150 to 2,450 nets cross each vertical line through the centre (run R18).
-No global route of the current RTL has yet come out without overflow there.
+No global route of the current RTL has yet come out without overflow there. Global routing therefore keeps only 0.3 of M2 back for pin access and none of M6.
 
 Lane logic is not fenced.
 The placer draws each lane's row buffers toward the bank buses at the centre, so the flops of the outer lanes sit 100 to 250 um from their tables (run R02).

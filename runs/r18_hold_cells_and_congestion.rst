@@ -148,3 +148,31 @@ The routes' detours took the tree's skew from 193.1 ps on placement estimates to
 
 The balance passes judge each gate and leaf against the register mean on the global routes' parasitics, and on congested routes a moved net can take a detour of its own, which the next estimate shows only after the move.
 Which branches grew late has not yet been traced.
+
+Layer derating
+--------------
+
+Since the centre's horizontal capacity is the limit, the derating of the horizontal layers was looked at again.
+The stage kept half of M2 back for pin access, twice the platform's own 0.25, and in the band M2 is the lowest horizontal layer, under every cell.
+The same four-iteration trial of the tree stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derating of M2, M6 (M3 0.35, M4 and M7 0.15)
+     - M2 overflow
+     - M4 overflow
+     - M6 overflow
+     - Total overflow
+   * - 0.5, 0.05
+     - 49
+     - 181
+     - 590
+     - 827
+   * - 0.3, 0
+     - 0
+     - 29
+     - 70
+     - 105
+
+The stage and the ECO's global route now derate M2 by 0.3 and M6 not at all (43acdc0), and the global route stage was stopped in its setup repair and started again with them at 00:14.
