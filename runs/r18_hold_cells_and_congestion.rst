@@ -176,3 +176,12 @@ The same four-iteration trial of the tree stage's database:
      - 105
 
 The stage and the ECO's global route now derate M2 by 0.3 and M6 not at all (43acdc0), and the global route stage was stopped in its setup repair and started again with them at 00:14.
+The first global route then came out clean after 11 extra iterations, in 7 minutes::
+
+   M2              805453        225221           27.96%             0 /  0 /  0
+   M4              993891        229613           23.10%             0 /  0 /  0
+   M6             1283396        394862           30.77%             0 /  0 /  0
+   Total          6185329       1378628           22.29%             0 /  0 /  0
+
+On those routes, before any balance or repair, the register clock at SS ran from 627.3 to 825.9 ps (skew 198.6 ps, 188.3 ps at FF), and the stage read setup -207.0 ps (876 endpoints) and hold -67.8 ps (508) in ``func``.
+The skew of 386 ps and more seen before came from the congested routes' detours.
