@@ -317,7 +317,7 @@ The result pins leave through the centre channel, the only place where the south
 APB and test pins are on the west edge.
 The writer, queue, dispatcher and crossbar sit in the centre channel and the band above it.
 
-A wire that crosses the centre of the block runs on M6 over the macros, or on M2, M4 and M6 in the band, which gives roughly 2,850 horizontal tracks, about 2,550 of them left to the global router after derating.
+A wire that crosses the centre of the block runs on M6 over the macros, or on M2, M4 and M6 in the band, which gives roughly 2,800 horizontal tracks, about 2,500 of them left to the global router after derating.
 The bank buses, the table write data, the write data of banks 2 and 3 and the lanes' results take about 950 of them, and with the central units' own wiring 2,150 to 2,450 nets cross each vertical line through the centre (run R18).
 No global route of the current RTL has yet come out without overflow there. Global routing therefore keeps only 0.3 of M2 back for pin access and none of M6.
 

@@ -65,7 +65,7 @@ Nets across the centre
 
 In the trial the overflow sits over bank 1 and the queue (x = 190 to 210 um, 460 of 799 in the marked gcells) and over bank 2 (x = 240 to 260 um, 195), at every height from the south edge to the band.
 Over a macro M1 to M4 are blocked, so a net that crosses it must use M6 there, or M2, M4 and M6 in the north band above the macros.
-Counted from the layer pitches, that is about 2,850 horizontal tracks across any vertical line through the centre, and about 2,300 after the stage's derating (M2 0.5, M4 0.15, M6 0.05).
+Counted from the layer pitches, that is about 2,800 horizontal tracks across any vertical line through the centre, and about 2,300 after the stage's derating (M2 0.5, M4 0.15, M6 0.05).
 The number of nets whose pins lie on both sides of such a line:
 
 .. list-table::
