@@ -185,3 +185,37 @@ The first global route then came out clean after 11 extra iterations, in 7 minut
 
 On those routes, before any balance or repair, the register clock at SS ran from 627.3 to 825.9 ps (skew 198.6 ps, 188.3 ps at FF), and the stage read setup -207.0 ps (876 endpoints) and hold -67.8 ps (508) in ``func``.
 The skew of 386 ps and more seen before came from the congested routes' detours.
+
+The stage's balance and repair passes then kept the routes free of overflow (no congestion warning on any incremental route) and ended at 00:37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the global route stage (43acdc0)
+     - Skew SS / FF (ps)
+     - Setup WNS / TNS, func SS
+     - Hold WNS / TNS, func FF
+     - Cells, area
+   * - First global route
+     - 198.6 / 188.3
+     - -207.0 ps / -31,120.3 ps (876)
+     - -67.8 ps / -6,229.5 ps (508)
+     - 63,184, 9,901 um2
+   * - After one gate and two leaf balance passes
+     - 168.3 / 176.5
+     - -200.9 ps / -23,355.1 ps (716)
+     - -93.5 ps / -1,581.8 ps (206)
+     - 63,261, 9,906 um2
+   * - After design repair and the first setup repair
+     - 
+     - -18.5 ps / -56.2 ps (10)
+     - -93.5 ps / -1,668.4 ps (219)
+     - 63,516, 9,950 um2
+   * - After the second setup repair
+     - 
+     - +0.1 ps / 0
+     - -93.5 ps / -1,668.4 ps (219)
+     - 63,516, 9,950 um2
+
+Hold is left to the ECO on the routed wires, as before.
+The detailed route started from this database at 00:41, at 14 threads.

@@ -21,7 +21,7 @@ The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc3
 Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
 No build of the later RTL has been routed in detail yet.
 R15 to R17 each fixed one cause of overflow at the centre of the macro row (where the writer lands, how the north pins are ordered, the derating of M6), and each global route still ended with overflow.
-R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean.
+R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean, and the stage ended at setup +0.1 ps and hold -93.5 ps (219 endpoints, left to the ECO) with a skew of 168 ps at SS; its detailed route is the next step.
 About 2,150 to 2,450 nets cross the centre of the block against roughly 2,300 horizontal tracks that the global router had there, some 950 of them by the plan itself (bank buses, table write data, write data, results), so the global route stage now goes on with any overflow that is left, and derates M2 and M6 less (R18).
 Every open item is listed in `signoff/pending`.
 
