@@ -219,3 +219,18 @@ The stage's balance and repair passes then kept the routes free of overflow (no 
 
 Hold is left to the ECO on the routed wires, as before.
 The detailed route started from this database at 00:41, at 14 threads.
+
+Detailed route
+--------------
+
+The detailed route of that database converged in 51 minutes at 14 threads (3,074.6 s), with no violations left::
+
+   [INFO DRT-0195] Start 0th optimization iteration.   Number of violations = 30374.
+   [INFO DRT-0195] Start 3rd optimization iteration.   Number of violations = 302.
+   [INFO DRT-0195] Start 6th guides tiles iteration.   Number of violations = 26.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration. Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 793788 um.
+
+Signals run on M2 to M7 only (M6 carries 224.0 of the 793.8 mm, the most of any layer), the antenna check found nothing, and the route stage placed the fillers.
+This is the first build of the RTL of 902c953 that is routed in detail.

@@ -19,9 +19,8 @@ The RTL passes its testbench, coverage and mutation checks, and CI passes on 7de
 
 The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc34a with `ECO=0`), whose `signoff` run ends `SIGNOFF FAIL`.
 Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
-No build of the later RTL has been routed in detail yet.
 R15 to R17 each fixed one cause of overflow at the centre of the macro row (where the writer lands, how the north pins are ordered, the derating of M6), and each global route still ended with overflow.
-R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean, and the stage ended at setup +0.1 ps and hold -93.5 ps (219 endpoints, left to the ECO) with a skew of 168 ps at SS; its detailed route is the next step.
+R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean, and the stage ended at setup +0.1 ps and hold -93.5 ps (219 endpoints, left to the ECO) with a skew of 168 ps at SS. Its detailed route converged to no violations in 51 minutes, the first of the new RTL; the final database, the ECO and the sign-off run on it are the next steps.
 About 2,150 to 2,450 nets cross the centre of the block against roughly 2,300 horizontal tracks that the global router had there, some 950 of them by the plan itself (bank buses, table write data, write data, results), so the global route stage now goes on with any overflow that is left, and derates M2 and M6 less (R18).
 Every open item is listed in `signoff/pending`.
 
@@ -57,7 +56,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173
 
 ## Open items
 
-- No layout with the RTL changes, the clock-loop guard, the tree-stage trims or the new ECO has been routed in detail yet. Global routes of the new RTL ended with overflow at the centre of the macro row in R15 to R17 and in R18's first try (116 after 50 extra iterations); R18's second try, with less derating on M2 and M6, came out clean.
+- R18 is the first layout with the RTL changes, the clock-loop guard and the tree-stage trims that is routed in detail (no violations). It has not been through the ECO or a `signoff` run yet. Global routes of the new RTL had ended with overflow at the centre of the macro row in R15 to R17 and in R18's first try (116 after 50 extra iterations), and R18's second try, with less derating on M2 and M6, came out clean.
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router had there with M2 derated 0.5 (M6 over the macros, M2, M4 and M6 in the band). About 950 of them cross by the plan itself: the four bank buses, the table write data from the configuration to all eight tables, the write data of banks 2 and 3 and the lanes' results (R18). A wider centre channel, taken from the empty strips at the ends of the macro row, made it worse. Derating M2 by 0.3 instead of 0.5 and M6 not at all took a four-iteration trial from 827 to 105 overflow, and with them the global route came out clean after 11 extra iterations (R18, from 43acdc0).
 - On the congested global routes the tree's skew grew from 193 ps (placement estimates) to 386 ps at SS, and the gate and leaf balance on those routes took it to 491 ps at SS and 552 ps at FF (R18).
 - The floorplan derives the outline from the synthesized cell area at 52%, so the four RTL changes after the freeze moved it from the frozen 441.342 x 110.160 um core to 441.018 x 110.430 um, on which R15 to R18 were built. The outline should be taken as fixed figures, which rebuilds every stage.
