@@ -5,7 +5,7 @@ A forward multi-pattern automaton upstream reports where each match ends, and th
 Results leave in the order in which their events were accepted.
 It is one flat ASAP7 block at 1.125 GHz with 13 SRAM macros and about 57,500 standard cells after synthesis.
 
-![Routed layout](runs/layout.png)
+![Routed layout of R18](runs/layout.png)
 
 The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, `design_review.rst`), and the run records are in `runs/`.
 
