@@ -210,11 +210,11 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - ``r17_fixed_north_pins.rst``
    * - R18
      - a6571f3, 065f69e, then 43acdc0 (RTL of 902c953)
-     - detailed route, no violations (global route: 116 overflow after 50 extra iterations, then none after 11 with M2 derated 0.3 and M6 not at all)
-     - +0.1 (global route stage)
+     - whole sign-off run on the routed database without ECO (global route: 116 overflow after 50 extra iterations, then none after 11 with M2 derated 0.3 and M6 not at all)
+     - -50.0
+     - -5,541
+     - -92.8
      - 0
-     - -93.5 (global route stage)
-     - 827 (trial on the tree stage's database, 4 iterations), 116 after 50; 105 and 0 with the new derating
      - 0
-     - 9,950 (global route stage)
+     - 9,950
      - ``r18_hold_cells_and_congestion.rst``

@@ -234,3 +234,52 @@ The detailed route of that database converged in 51 minutes at 14 threads (3,074
 
 Signals run on M2 to M7 only (M6 carries 224.0 of the 793.8 mm, the most of any layer), the antenna check found nothing, and the route stage placed the fillers.
 This is the first build of the RTL of 902c953 that is routed in detail.
+
+Final database and sign-off
+---------------------------
+
+The final database, GDS and layout picture were built from the routed database without the ECO stage (``ECO=0``), and the whole ``signoff`` run was started on them at 01:48 with ``-j 8``.
+Its results, with R13's (the last whole run) beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R13 (02dc34a, ECO=0)
+     - R18 (43acdc0, ECO=0)
+   * - setup, func SS
+     - -298.4 ps (1,122 endpoints)
+     - -50.0 ps (437), from the result stage's release number to lane 7's ``slot_free``
+   * - hold, FF
+     - -72.2 ps func (956), -72.2 ps shift (994)
+     - -92.8 ps func (266), -92.8 ps shift (293), on the result stage's scan inputs
+   * - slew, SS
+     - 526 pins over 320 ps, worst 613 ps
+     - 549 pins over, worst 549 ps (a scan enable load)
+   * - clock-pin slew, TT
+     - 505 of 12,115 pins over 60 ps, worst 274 ps
+     - 309 of 12,248 pins over, worst 323.6 ps
+   * - port register skew
+     - 51.3 ps SS, 45.7 ps TT, 64.3 ps FF
+     - within 44.4 ps at SS, 56.4 ps TT, 72.5 ps FF (1 and 172 of 571 registers over)
+   * - structure, crossings, constrained, equiv, rtl
+     - fail (clock loop)
+     - pass
+   * - gatesim, power, ir
+     - not run (the bench did not build)
+     - pass
+   * - lvs, grid, placement, routing, parasitics, macros, corners, sdc, exceptions
+     - pass
+     - pass
+
+The project's own checks on R18's final netlist: floorplan check, four-state reset, netlist (63,517 cells, 10.64% SLVT, 99.03% of flops gated) and the scan shift through all eight chains pass.
+The power ratio check (about 83 minutes) was not run on it.
+
+The run ended at 02:26 after 2,040 s of DRC::
+
+   SIGNOFF FAIL kenilworth_mor (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, constrained; open: slack, clocks, electrical
+
+Each of the eight failed checks failed only on its pending row from R13 (``nothing fails under the pending row ...: remove the row``), so those rows are removed, and the pending list now holds slack, clocks and electrical with R18's figures.
+IR drop at workload power read 1.49% (10.4 mV) against 2.4%, DRC found no violations, and the coverage and mutant figures (lines 99.7%, branches 97.0%, 93.3% of mutants caught) match the RTL's.
+The figures were recorded in ``runs/signoff.csv``.
+The ECO stage, which repairs hold on the routed wires, and a sign-off run with the new pending list have not been run.

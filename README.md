@@ -17,8 +17,8 @@ Four have followed, each listed with its reason in `doc/plan.rst`: a disabled la
 A table read now takes 8 `pclk` cycles, the interface's limit.
 The RTL passes its testbench, coverage and mutation checks, and CI passes on 7ded1b9.
 
-The latest layout with sign-off figures is still R13 (frozen RTL, built by 02dc34a with `ECO=0`), whose `signoff` run ends `SIGNOFF FAIL`.
-Its final database holds a clock loop, which fails structure, crossings, constrained, equiv and rtl, and stops the simulations behind gatesim, power and IR.
+The latest layout is R18 (RTL of 902c953, built by 43acdc0 with `ECO=0`), the first routed build of the current RTL.
+Its whole `signoff` run leaves three checks open: slack (setup -50.0 ps at SS, hold -92.8 ps at FF, with no hold repair on the routed wires), clocks (clock-pin slew and port register skew) and electrical (slew); every other check passes, DRC, LVS, IR drop (1.49%) and the gate-level simulation included. The run was made with R13's pending list, so it ended `SIGNOFF FAIL` on the rows that no longer fail, which are now removed.
 R15 to R17 each fixed one cause of overflow at the centre of the macro row (where the writer lands, how the north pins are ordered, the derating of M6), and each global route still ended with overflow.
 R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean, and the stage ended at setup +0.1 ps and hold -93.5 ps (219 endpoints, left to the ECO) with a skew of 168 ps at SS. Its detailed route converged to no violations in 51 minutes, the first of the new RTL; the final database, the ECO and the sign-off run on it are the next steps.
 About 2,150 to 2,450 nets cross the centre of the block against roughly 2,300 horizontal tracks that the global router had there, some 950 of them by the plan itself (bank buses, table write data, write data, results), so the global route stage now goes on with any overflow that is left, and derates M2 and M6 less (R18).
@@ -26,48 +26,46 @@ Every open item is listed in `signoff/pending`.
 
 ## Targets
 
-R13 is the latest whole `signoff` run; R11 was the first.
-Figures that R13 could not measure are R11's or R12's, as named.
+R18 is the latest whole `signoff` run (43acdc0, `ECO=0`); R11 was the first.
+Figures that R18 did not measure are older, as named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -298.4 ps in func (1,122 endpoints), -56.4 ps at TT (33) | R13 at 02dc34a (ECO=0) |
-| Hold at FF | >= 0 | -72.2 ps func (956 endpoints), -72.2 ps shift (994); -57.0 ps func at SS (280) | R13 at 02dc34a (ECO=0) |
-| Slew | Liberty's limit (320 ps) | 526 pins over at SS, worst 613 ps | R13 at 02dc34a (ECO=0) |
-| Clock-pin slew | 60 ps | 505 of 12,115 pins over at TT, worst 274 ps | R13 at 02dc34a (ECO=0) |
-| Port register skew | 44.4 ps | 51.3 ps at SS, 45.7 at TT, 64.3 at FF (6, 1 and 172 of 568 registers over) | R13 at 02dc34a (ECO=0) |
-| Cells | about 48,000 (estimate) | 57,467 after synthesis with LANES = 8, 65,715 routed | R08 at 56bb2b5, R13 |
+| Core clock at SS, 0.63 V, 100 C | 888 ps, WNS >= 0 | -50.0 ps in func (437 endpoints); +111.4 ps at TT | R18 at 43acdc0 (ECO=0) |
+| Hold at FF | >= 0 | -92.8 ps func (266 endpoints), -92.8 ps shift (293); -75.7 ps func at SS (41); no hold repair on the routed wires | R18 at 43acdc0 (ECO=0) |
+| Slew | Liberty's limit (320 ps) | 549 pins over at SS, worst 549 ps | R18 at 43acdc0 (ECO=0) |
+| Clock-pin slew | 60 ps | 309 of 12,248 pins over at TT, worst 323.6 ps | R18 at 43acdc0 (ECO=0) |
+| Port register skew | 44.4 ps | within it at SS, 56.4 ps at TT, 72.5 ps at FF (1 and 172 of 571 registers over) | R18 at 43acdc0 (ECO=0) |
+| Cells | about 48,000 (estimate) | 57,634 after synthesis with LANES = 8, 63,517 routed | R18 |
 | Outline | 4:1 from 52% utilization | core 441.342 x 110.160 um, die 445.662 x 114.480 um at the freeze; 441.018 x 110.430 um core from the RTL of 902c953 | floorplan of 56bb2b5; R18 |
-| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations | R13 |
-| SLVT cells | <= 25% | 10.6% routed | own netlist check on R11's netlist |
-| Static IR drop at workload power | <= 2.4% | 5.74% on VDD, 4.51% on VSS; 2.71% and 2.86% on the same database with feed points along the straps under each bump; the filled M8 and M9 not yet measured | R11; `signoff --only ir` in R12 |
+| Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations, no DRC violations | R18 |
+| SLVT cells | <= 25% | 10.6% routed | own netlist check on R18's netlist |
+| Static IR drop at workload power | <= 2.4% | 1.49% (10.4 mV), with feed points along the M9 straps under each bump | R18 |
 | Idle standard-cell power | <= 15% of workload | 7.1% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
 | Stream standard-cell power | <= 40% of workload | 46.3% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
-| Flops behind clock gates | >= 90% | 99.0% (95.1% below the root gate) | own netlist check on R11's netlist |
+| Flops behind clock gates | >= 90% | 99.0% (94.5% below a unit gate) | own netlist check on R18's netlist |
 | Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` on 902c953 |
 | Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` on 902c953 |
-| Testbench, coverage, mutants | pass | pass: 12 runs; lines 99.7%, branches 97.0%; 28 of 30 and 19 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` on 902c953 |
-| Gate-level simulation | pass | pass on the synthesized netlist; the routed netlist's bench does not build (clock loop) | R13 |
-| Scan chains | 8, balanced within 1% | 1,516 to 1,517 flops; shift check passes on seven chains of R13's final netlist and fails on chain 1 (clock loop) | own scan check on R13's netlist |
-| Four-state reset | no unknown control output after reset | passes on the RTL and on R13's final netlist | own reset check on R13's netlist |
+| Testbench, coverage, mutants | pass | pass: lines 99.7%, branches 97.0%; 93.3% of mutants and 95.0% of control mutants caught | R18 |
+| Gate-level simulation | pass | pass on the synthesized and the routed netlist | R18 |
+| Scan chains | 8, balanced within 1% | 1,532 to 1,533 flops; the shift check passes on all eight chains of R18's final netlist | own scan check on R18's netlist |
+| Four-state reset | no unknown control output after reset | passes on the RTL and on R18's final netlist | own reset check on R18's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
 The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173 with an empty HOME: 7 steps passed, 0 failed, in 1,835 s at 8 threads (the flow through placement 1,645 s of it), beside a global route, against an aim of 20 minutes. CI on 7ded1b9 passed in 1,948 s.
 
 ## Open items
 
-- R18 is the first layout with the RTL changes, the clock-loop guard and the tree-stage trims that is routed in detail (no violations). It has not been through the ECO or a `signoff` run yet. Global routes of the new RTL had ended with overflow at the centre of the macro row in R15 to R17 and in R18's first try (116 after 50 extra iterations), and R18's second try, with less derating on M2 and M6, came out clean.
+- R18 is the first layout with the RTL changes, the clock-loop guard and the tree-stage trims that is routed in detail (no violations) and run through `signoff`. It has not been through the ECO stage. Global routes of the new RTL had ended with overflow at the centre of the macro row in R15 to R17 and in R18's first try (116 after 50 extra iterations), and R18's second try, with less derating on M2 and M6, came out clean.
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router had there with M2 derated 0.5 (M6 over the macros, M2, M4 and M6 in the band). About 950 of them cross by the plan itself: the four bank buses, the table write data from the configuration to all eight tables, the write data of banks 2 and 3 and the lanes' results (R18). A wider centre channel, taken from the empty strips at the ends of the macro row, made it worse. Derating M2 by 0.3 instead of 0.5 and M6 not at all took a four-iteration trial from 827 to 105 overflow, and with them the global route came out clean after 11 extra iterations (R18, from 43acdc0).
-- On the congested global routes the tree's skew grew from 193 ps (placement estimates) to 386 ps at SS, and the gate and leaf balance on those routes took it to 491 ps at SS and 552 ps at FF (R18).
+- On the congested routes of R18's first global route the tree's skew grew from 193 ps to 386 ps at SS, and the balance passes took it to 491 ps. On the clean routes of the second it is 168 ps at SS after the balance (R18).
 - The floorplan derives the outline from the synthesized cell area at 52%, so the four RTL changes after the freeze moved it from the frozen 441.342 x 110.160 um core to 441.018 x 110.430 um, on which R15 to R18 were built. The outline should be taken as fixed figures, which rebuilds every stage.
-- Clock loop in R13's final database (leaf_13088_010172 of lane 1, four registers without a clock). The leaf balance now refuses any net below the moving leaf, and the ECO stage moves a looped buffer onto its own gate's subtree.
 - The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
-- Setup after routing: -298.4 ps in R13. Its worst paths started at free-running registers that the global route stage's swap to BUFx4 had left late; that swap and the trims that correct it now sit in the tree stage (R14). Trimming those chains also moves any clock gate below them, as lane 1's result gate in R14, so the branch balance must follow every trim.
+- Setup after routing: -50.0 ps at SS over 437 endpoints in R18 (-298.4 ps in R13), the worst from the result stage's release number to lane 7's `slot_free`, which is the result hand-off below.
 - The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates (-161.8 ps in R13 at SS, -472.2 ps before repair in R14's trial). Registering it costs a cycle of the latency budget (136 of 140), which changes the plan, so it waits for a review.
-- Hold after routing: -72.2 ps in R13, since no hold repair ran on the routed wires. The tree and shift stages now repair hold with HB delay cells (R18).
-- Clock-pin slew (274 ps against 60) and port register skew (up to 64.3 ps at FF against 44.4 ps), R13.
-- Static IR drop is 5.74% on VDD and 4.51% on VSS against 2.4% in R11. Feed points along the straps read 2.71% and 2.86% on that database, and the filled M8 and M9 are not yet measured (R13's activity simulation does not build).
-- Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW.
+- Hold after routing: -92.8 ps at FF in R18 (266 endpoints in `func`, 293 in `shift`, mostly the result stage's scan inputs), since the ECO stage, which repairs hold on the routed wires, was not run. The tree and shift stages repair hold with HB delay cells (R18).
+- Clock-pin slew (323.6 ps against 60 ps, 309 pins) and port register skew (72.5 ps at FF against 44.4 ps, 172 of 571 registers), and slew on 549 pins at SS, worst on a scan enable load (R18).
+- Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW. The power ratio check has not been run on R18's netlist.
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
 - A table read takes 8 `pclk` cycles, exactly the interface's limit, with about 5 core cycles to spare before a ninth. Reading the four words in an overlapped sequence would win a cycle back.
 - The interface does not give a minimum width for `rst_n`. With `rst_n` low for one cycle, `s_axis_tready`, `ev_ready` and `res_valid` fall only two cycles after it drops, behind the synchronizer, so the bench's check that they fall at once does not hold for such a short reset and no run applies one.
