@@ -17,8 +17,11 @@ set block [ord::get_db_block]
 # With two corners defined, the parasitics that extract_parasitics leaves in the session
 # reach neither corner, and timing then sees the pins' capacitance alone (R11: +8.7 ps of
 # setup slack against -255.8). They go out as SPEF and come back in for each corner.
+# The placement estimate comes first and is then overwritten net by net, so that the
+# repairs below estimate the nets that they change instead of leaving them without wires.
 proc extract_both {} {
   global platform flow_dir
+  estimate_parasitics -placement
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $flow_dir/eco.spef
   foreach corner {slow fast} {
@@ -178,6 +181,135 @@ proc net_pins {block} {
 }
 set pins_before [net_pins $block]
 
+# clock leaves
+# Some leaf nets still reach registers 40 to 80 um from their buffer (R18: 328 ps of slew at
+# the registers of the result stage's entry 21, whose leaf also carries a dummy load beside
+# its buffer and so was left alone by the clock tree stage's leaf repair). On every clock
+# net with a register over the slew limit, the registers beyond reach of the driver get a
+# buffer for each cluster of them. Slews are in the Liberty's unit, ps.
+proc split_slow_leaves {limit reach max_span max_sinks buffer_master} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![register_clock_pin $iterm]} continue
+    set net [$iterm getNet]
+    dict set nets [$net getId] $net
+  }
+  set added 0
+  set kept 0
+  dict for {id net} $nets {
+    set driver [driver_iterm $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![register_clock_pin $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {[to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $reach} {
+        lappend far [list $iterm [to_um $x] [to_um $y]]
+      }
+    }
+    if {![llength $far]} {
+      puts "eco: [$net getName] has no register beyond $reach um of its driver"
+      incr kept
+      continue
+    }
+    set index 0
+    foreach cluster [leaf_clusters $far $max_span $max_sinks] {
+      lassign [centre $cluster] x y
+      set name "eco_leaf_${id}_$index"
+      set pins [lmap sink $cluster {iterm_pin [lindex $sink 0]}]
+      insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      incr index
+      incr added
+    }
+  }
+  puts "eco: [dict size $nets] clock nets over $limit ps, $added buffers added, $kept left as they were"
+}
+
+proc report_clock_pin_slew {limit} {
+  set over 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    set worst [expr {max($worst, $slew)}]
+    incr over [expr {$slew > $limit}]
+  }
+  puts [format "eco: clock pins up to %.1f ps, %d over %.0f ps" $worst $over $limit]
+}
+
+# port registers
+# At FF the stream and event skids, which hang on clk ahead of the root gate, came 45 to
+# 53 ps before the mean clock arrival of all registers, against 44.4 ps, while at SS they
+# sat within 25 ps of it (R18: 172 of 571 port registers over at FF, queue_empty 72.5 ps
+# early). Their branch has less wire delay than the gated ones, so it speeds up more at the
+# fast corner. The early port registers of each leaf get a delay buffer in front of them,
+# pass by pass, while FF finds them more than target ps early and SS finds them less than
+# target - 10 ps late, since one more buffer adds about 17 ps at SS.
+proc port_registers {} {
+  set names [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach inst [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      dict set names [get_full_name $inst] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach inst [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      dict set names [get_full_name $inst] 1
+    }
+  }
+  return $names
+}
+
+proc delay_early_port_registers {target passes buffer_master} {
+  set block [ord::get_db_block]
+  set names [port_registers]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set arrivals [dict get [register_arrivals] clk]
+    set times {}
+    foreach corner {slow fast} {
+      set ports {}
+      dict for {pin time} [dict get $arrivals $corner] {
+        set inst [regsub {/CLK$} $pin {}]
+        if {[dict exists $names $inst]} {
+          dict set ports $pin [clock_ps $time]
+        }
+      }
+      dict set times $corner $ports
+    }
+    set slow_mean [mean [lmap time [dict values [dict get $arrivals slow]] {clock_ps $time}]]
+    set fast_mean [mean [lmap time [dict values [dict get $arrivals fast]] {clock_ps $time}]]
+    set groups [dict create]
+    dict for {pin fast} [dict get $times fast] {
+      set slow [dict get $times slow $pin]
+      if {$fast_mean - $fast <= $target || $slow - $slow_mean > $target - 10.0} continue
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      dict lappend groups [[$iterm getNet] getId] $iterm
+    }
+    puts [format "eco: port registers pass %d, %d of them, all registers' mean %.1f ps at SS and %.1f at FF,\
+      %d leaves with registers over %.0f ps early at FF,\
+      earliest %.1f ps at FF" $pass [dict size [dict get $times fast]] \
+      $slow_mean $fast_mean [dict size $groups] $target \
+      [expr {[tcl::mathfunc::min {*}[dict values [dict get $times fast]]] - $fast_mean}]]
+    if {![dict size $groups]} break
+    set index 0
+    dict for {id iterms} $groups {
+      set sinks [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm [to_um $x] [to_um $y]
+      }]
+      lassign [centre $sinks] x y
+      set name "eco_port_delay_${pass}_$index"
+      insert_buffer -buffer_cell $buffer_master -load_pins [lmap iterm $iterms {iterm_pin $iterm}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr index
+    }
+  }
+}
+
 # Hold repair on the extracted wires
 # ECO_TIMING=0 leaves it out. The leaf balance that R12's ECO ran first took over 18 minutes
 # on extracted parasitics without ending, and setup repair had stalled at the global route
@@ -187,16 +319,34 @@ set pins_before [net_pins $block]
 # Only the functional mode is repaired here. The shift mode's SDC cannot follow the
 # functional one in a session, since OpenSTA can neither replace nor unset an input delay
 # that has a reference pin, and its hold paths were repaired by the shift_hold stage.
+# The reroute of the whole block moves a path's wires by some picoseconds, so setup and
+# hold are repaired with 15 and 8 ps to spare.
 if {$::env(ECO_TIMING)} {
-  # Slew and load limits first: R13's routed wires left 526 pins over 320 ps at SS, on
-  # nets that the global route stage's repair had judged by estimates.
+  report_clock_pin_slew 60
+  split_slow_leaves 50 15.0 20.0 16 BUFx12_ASAP7_75t_L
+  record_figures eco_leaves func
+  report_clock_pin_slew 60
+  delay_early_port_registers 30.0 5 BUFx2_ASAP7_75t_L
+  record_figures eco_ports func
+
+  # Slew and load limits: R13's routed wires left 526 pins over 320 ps at SS, and R18's
+  # 549, on nets that the global route stage's repair had judged by estimates.
   if {[catch {repair_design -verbose} message]} {
     puts "eco: design repair stopped: $message"
   }
   record_figures eco_design func
-  if {[catch {repair_hold 5 -max_buffer_percent 4 -verbose} message]} {
+
+  # R18 missed setup by up to 50 ps over 437 endpoints after routing, mostly on the bank
+  # buses and the release number, where weak cells drive long routed wires.
+  if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  record_figures eco_setup func
+
+  if {[catch {repair_hold 8 -max_buffer_percent 4 -verbose} message]} {
     puts "eco: func hold repair stopped: $message"
   }
+  record_figures eco_hold func
 }
 
 set locked {}
@@ -258,7 +408,7 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
-global_route -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -276,5 +426,6 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_both
 record_figures eco func
+report_clock_pin_slew 60
 
 save_stage eco

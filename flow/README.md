@@ -43,7 +43,7 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | test clock tap and shift-mode hold | `shift_hold.tcl` | `shift_hold.odb` |
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route (guides kept in `route.guide`), fill, supplies of marked cells | `route.tcl`, `routed.tcl` | `route.odb` |
-| clock loop and supply fixes, functional hold repair on the extracted wires (`ECO_TIMING=0` keeps only the fixes), detailed route of the whole block | `eco.tcl`, `routed.tcl` | `eco.odb` |
+| clock loop and supply fixes; on the extracted wires, buffers for distant clock leaves and early port registers, then slew, setup and functional hold repair (`ECO_TIMING=0` keeps only the fixes); global and detailed route of the whole block | `eco.tcl`, `routed.tcl` | `eco.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
