@@ -1,8 +1,8 @@
-# ECO on the routed database: connectivity fixes and hold repair on extracted parasitics
+# ECO on the routed database: clock, slew, setup and hold repair
 #
-# Global-route parasitics misjudge the clock wires by tens of picoseconds, so the last hold
-# misses are repaired here, on the routed wires, with new cells placed into the filler gaps.
-# The whole block is then routed again, globally and in detail.
+# Clock leaves, port register delays and slew are repaired on the extracted wires, with new
+# cells placed into the filler gaps. The whole block is then routed again, and setup and
+# hold are repaired on that global route before it is routed in detail.
 
 source flow/scripts/common.tcl
 source flow/scripts/figures.tcl
@@ -319,8 +319,7 @@ proc delay_early_port_registers {target passes buffer_master} {
 # Only the functional mode is repaired here. The shift mode's SDC cannot follow the
 # functional one in a session, since OpenSTA can neither replace nor unset an input delay
 # that has a reference pin, and its hold paths were repaired by the shift_hold stage.
-# The reroute of the whole block moves a path's wires by some picoseconds, so setup and
-# hold are repaired with 15 and 8 ps to spare.
+# Clock and slew fixes are judged on the extracted wires.
 if {$::env(ECO_TIMING)} {
   report_clock_pin_slew 60
   split_slow_leaves 50 15.0 20.0 16 BUFx12_ASAP7_75t_L
@@ -335,18 +334,6 @@ if {$::env(ECO_TIMING)} {
     puts "eco: design repair stopped: $message"
   }
   record_figures eco_design func
-
-  # R18 missed setup by up to 50 ps over 437 endpoints after routing, mostly on the bank
-  # buses and the release number, where weak cells drive long routed wires.
-  if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose} message]} {
-    puts "eco: setup repair stopped: $message"
-  }
-  record_figures eco_setup func
-
-  if {[catch {repair_hold 8 -max_buffer_percent 4 -verbose} message]} {
-    puts "eco: func hold repair stopped: $message"
-  }
-  record_figures eco_hold func
 }
 
 set locked {}
@@ -409,6 +396,47 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
 global_route -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt -verbose
+
+# setup and hold
+# The fresh route takes other detours than the route stage's: setup repaired to +15.3 ps
+# and hold to +0.7 ps on the route stage's extracted wires read -170.0 and -65.7 ps after
+# it (R19, first run). So both are repaired on this route's own parasitics, as in the
+# global route stage, where setup ended at +0.1 ps and read -50.0 ps after detailed routing
+# (R18), so it gets a 50 ps margin here. Each repair's cells are legalized and their nets
+# routed again before the next, and legalizing the hold cells took setup from -14.4 to
+# -200.1 ps (R19, second run), so setup is repaired once more after hold.
+proc legalize_and_route {} {
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+if {$::env(ECO_TIMING)} {
+  estimate_parasitics -global_routing
+  record_figures eco_route_estimate func
+  foreach margin {50 50} {
+    if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
+      puts "eco: setup repair stopped: $message"
+    }
+    legalize_and_route
+    record_figures eco_setup func
+  }
+
+  if {[catch {repair_hold 8 -max_buffer_percent 4 -verbose} message]} {
+    puts "eco: func hold repair stopped: $message"
+  }
+  legalize_and_route
+  record_figures eco_hold func
+
+  if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  legalize_and_route
+  check_placement -verbose
+  record_figures eco_repaired func
+}
+write_db $flow_dir/eco_global_route.odb
 
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
