@@ -218,3 +218,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0
      - 9,950
      - ``r18_hold_cells_and_congestion.rst``
+   * - R19
+     - e88f43d, then 323d919 (RTL of 902c953)
+     - ECO stage on R18's route: first run routed with no violations (setup -170.0, hold -65.7 on its extracted wires); second run in detailed routing
+     - -170.0 (first run)
+     - -38,961
+     - -65.7
+     - 0
+     - 0
+     - 10,119
+     - ``r19_eco_stage.rst``

@@ -41,8 +41,8 @@ Figures that R18 did not measure are older, as named.
 | Signal layers | M1 to M7, M8 and M9 power | routed on M2 to M7, no overflow, no router violations, no DRC violations | R18 |
 | SLVT cells | <= 25% | 10.6% routed | own netlist check on R18's netlist |
 | Static IR drop at workload power | <= 2.4% | 1.49% (10.4 mV), with feed points along the M9 straps under each bump | R18 |
-| Idle standard-cell power | <= 15% of workload | 7.1% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
-| Stream standard-cell power | <= 40% of workload | 46.3% on R11's routed netlist | own power check of ae70b65 on R11's netlist (R12) |
+| Idle standard-cell power | <= 15% of workload | 4.9% on R18's routed netlist | own power check of 3390975 on R18's netlist (R19) |
+| Stream standard-cell power | <= 40% of workload | 44.0% on R18's routed netlist (7.09 of 16.11 mW) | own power check of 3390975 on R18's netlist (R19) |
 | Flops behind clock gates | >= 90% | 99.0% (94.5% below a unit gate) | own netlist check on R18's netlist |
 | Match interval, 64-byte matches | <= 16.0 cycles | 16.0 | bench `workload` on 902c953 |
 | Latency, 64-byte match | <= 140 cycles | 136 | bench `basic` on 902c953 |
@@ -60,12 +60,12 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router had there with M2 derated 0.5 (M6 over the macros, M2, M4 and M6 in the band). About 950 of them cross by the plan itself: the four bank buses, the table write data from the configuration to all eight tables, the write data of banks 2 and 3 and the lanes' results (R18). A wider centre channel, taken from the empty strips at the ends of the macro row, made it worse. Derating M2 by 0.3 instead of 0.5 and M6 not at all took a four-iteration trial from 827 to 105 overflow, and with them the global route came out clean after 11 extra iterations (R18, from 43acdc0).
 - On the congested routes of R18's first global route the tree's skew grew from 193 ps to 386 ps at SS, and the balance passes took it to 491 ps. On the clean routes of the second it is 168 ps at SS after the balance (R18).
 - The floorplan derives the outline from the synthesized cell area at 52%, so the four RTL changes after the freeze moved it from the frozen 441.342 x 110.160 um core to 441.018 x 110.430 um, on which R15 to R18 were built. The outline should be taken as fixed figures, which rebuilds every stage.
-- The ECO stage has never completed. In R13 its hold repair took hold from -83.1 to -35.2 ps on the extracted wires (+0.7% area), but its detailed route beside the old wires diverged, and a trial that routed every net again from the route stage's guides stood at 8,540 violations after four iterations. The stage now routes the edited block afresh, globally and in detail, and repairs slew before hold; neither has run.
+- The ECO stage completed for the first time in R19 (e88f43d), with no routing violations, but its repairs on the route stage's extracted wires did not survive the fresh route of the whole block (setup +15.3 ps before, -170.0 ps after). It now repairs setup and hold on the new global route's parasitics (323d919); that run's detailed route and sign-off were in progress at this commit (R19).
 - Setup after routing: -50.0 ps at SS over 437 endpoints in R18 (-298.4 ps in R13), the worst from the result stage's release number to lane 7's `slot_free`, which is the result hand-off below.
 - The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates (-161.8 ps in R13 at SS, -472.2 ps before repair in R14's trial). Registering it costs a cycle of the latency budget (136 of 140), which changes the plan, so it waits for a review.
 - Hold after routing: -92.8 ps at FF in R18 (266 endpoints in `func`, 293 in `shift`, mostly the result stage's scan inputs), since the ECO stage, which repairs hold on the routed wires, was not run. The tree and shift stages repair hold with HB delay cells (R18).
 - Clock-pin slew (323.6 ps against 60 ps, 309 pins) and port register skew (72.5 ps at FF against 44.4 ps, 172 of 571 registers), and slew on 549 pins at SS, worst on a scan enable load (R18).
-- Stream power is 46.3% of the workload's standard-cell power on R11's netlist against 40%, with the clock taking 5.1 of 8.2 mW. The power ratio check has not been run on R18's netlist.
+- Stream power is 44.0% of the workload's standard-cell power on R18's netlist against 40%. The clock tree takes 4.4 of the stream run's 7.1 mW, and the tree builder's delay chains alone 1.7 mW in both runs. They pad the early branches up to a register mean of about 655 ps at SS, so the fix is a shallower tree in the clock tree stage (R19).
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
 - A table read takes 8 `pclk` cycles, exactly the interface's limit, with about 5 core cycles to spare before a ninth. Reading the four words in an overlapped sequence would win a cycle back.
 - The interface does not give a minimum width for `rst_n`. With `rst_n` low for one cycle, `s_axis_tready`, `ev_ready` and `res_valid` fall only two cycles after it drops, behind the synchronizer, so the bench's check that they fall at once does not hold for such a short reset and no run applies one.
