@@ -46,9 +46,10 @@ ECO_TIMING ?= 1
 $(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/routed.tcl,$(ECO_TIMING)))
 
 # final database, netlist, abstract and parasitics
-# ECO=0 builds it straight from the detailed route, for a first pass whose misses are too
-# large for an ECO to matter.
-ECO ?= 1
+# The final database comes straight from the detailed route unless ECO=1 is given. The ECO's
+# database met timing better but broke 36,075 routing rules that its own detailed route had
+# met, for a cause not yet found (R19), so the route stage's clean database is the best.
+ECO ?= 0
 FINAL_FROM = $(if $(filter 0,$(ECO)),route,eco)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE

@@ -220,11 +220,11 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - ``r18_hold_cells_and_congestion.rst``
    * - R19
      - e88f43d, then 323d919 (RTL of 902c953)
-     - ECO stage on R18's route: first run routed with no violations (setup -170.0, hold -65.7 on its extracted wires); second run in detailed routing
-     - -170.0 (first run)
-     - -38,961
-     - -65.7
+     - ECO stage on R18's route, twice, and a whole sign-off run on the second: setup and hold better than R18, but 36,075 routing rule violations in the final database (cause not found), so R18 stays the best database
+     - -34.8
+     - -256
+     - -25.0
      - 0
-     - 0
-     - 10,119
+     - 29,215
+     - 10,146
      - ``r19_eco_stage.rst``

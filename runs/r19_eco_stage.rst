@@ -117,7 +117,84 @@ The stage now runs two setup rounds, then hold, then a last setup round with a 2
 
 The hold repair stopped short of its margin (``RSZ-0064``), and legalizing its thousand cells in the crowded centre undid part of it and broke setup on a few paths, which the last round repaired.
 
-Its detailed route started at 06:36 and read 32,264 violations after the first iteration and 6,494 after the second; it was still running when this part was written, and its results and the sign-off run on them follow below.
+The incremental routes stayed free of overflow, and the detailed route reached no violations in its ninth iteration (32,264, 6,494, 5,314, 440, 93, 35, 30, 30, 0), 115 minutes for the whole stage at 12 threads.
+On its own extracted wires the stage then read::
+
+   eco          func  setup WNS   -34.8 TNS     -255.9 (28)  hold WNS   -25.0 TNS   -932.7 (102)  cells 65116, 10146 um2
+   eco: clock pins up to 134.4 ps, 142 over 60 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted wires, func
+     - R18 route stage
+     - R19 first ECO run
+     - R19 second ECO run
+   * - Setup WNS / TNS at SS (ps)
+     - -50.0 / -5,541 (437)
+     - -170.0 / -38,961 (952)
+     - -34.8 / -256 (28)
+   * - Hold WNS / TNS at FF (ps)
+     - -92.8 / -2,345 (265)
+     - -65.7 / -4,779 (332)
+     - -25.0 / -933 (102)
+   * - Register clock pins over 60 ps at SS (worst)
+     - 364 (328.4 ps)
+     - 145 (145.8 ps)
+     - 142 (134.4 ps)
+   * - Cells, area
+     - 63,516, 9,950 um2
+     - 64,901, 10,119 um2
+     - 65,116, 10,146 um2
+
+The global route still loses about 55 ps of setup to the detailed route (+20.8 to -34.8 ps) while hold improves by 7 ps, and the clock leaves that the split had brought under 60 ps partly grew again on the new routes.
+
+Sign-off of the second run
+--------------------------
+
+``signoff run`` on the second run's final database (``-j 8``, 49 minutes) ended::
+
+   SIGNOFF FAIL kenilworth_mor (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
+
+The timing moved as the stage's own figures said, but the database is not clean, although the detailed route had ended with no violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R18 (route stage, ``ECO=0``)
+     - R19 second ECO run
+   * - Setup, func SS
+     - -50.0 ps, 437 endpoints
+     - -34.8 ps, 28 endpoints (lane enable to the configuration's read word)
+   * - Hold, func FF / shift FF
+     - -92.8 ps (266) / -92.8 ps (293)
+     - -25.0 ps (117, bank write data) / -38.2 ps (182)
+   * - Hold, func SS
+     - -75.7 ps (41)
+     - -36.3 ps (10, ``scan_in[1]``)
+   * - Clock-pin slew at TT
+     - 323.6 ps, 309 pins over
+     - 106.5 ps, 21 pins over
+   * - Port registers from the mean, SS / TT / FF
+     - within / 56.4 ps (1) / 72.5 ps (172)
+     - 66.3 ps (12) / 56.9 ps (33) / 66.3 ps (433)
+   * - Slew over 320 ps at SS
+     - 549 pins, worst 549 ps
+     - 614 pins, worst 610 ps
+   * - Routing rules
+     - 0
+     - 36,075, mostly M2 minimum area (20,989) and M3 corner spacing (6,150)
+   * - DRC on the GDS
+     - 0
+     - 29,215 (V1 enclosure by M2 25,754, M3 corner spacing 2,928), and 6 database wires missing from the GDS
+   * - IR drop, VDD
+     - 1.49%
+     - 1.54%
+
+Why the ECO's database breaks the routing rules that its own detailed route met has not been found: the router's settings and guide counts in its log match the route stage's, and the steps after it (fill, supplies, extraction) are the route stage's too.
+The port registers, which the stage had brought within 35 ps at FF on the route stage's wires, moved again with the new clock routes, and the mean with them.
+Since the ECO's database is not clean, the best routed database stays R18's, and the back end now builds the final database from the detailed route unless ``ECO=1`` is given.
 
 Power of R18's routed netlist
 -----------------------------

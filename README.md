@@ -22,6 +22,7 @@ Its whole `signoff` run leaves three checks open: slack (setup -50.0 ps at SS, h
 R15 to R17 each fixed one cause of overflow at the centre of the macro row (where the writer lands, how the north pins are ordered, the derating of M6), and each global route still ended with overflow.
 R18 repairs hold after the tree with the kit's HB delay cells, which took the two hold repairs from 3,662 buffers to 1,484 cells and the stage's hold from -46.7 to -13.4 ps, and its global route ended with 116 overflow after 50 extra iterations, against 563 in R17. With M2 derated 0.3 instead of 0.5 and M6 not at all, the global route then came out clean, and the stage ended at setup +0.1 ps and hold -93.5 ps (219 endpoints, left to the ECO) with a skew of 168 ps at SS. Its detailed route converged to no violations in 51 minutes, the first of the new RTL; the final database, the ECO and the sign-off run on it are the next steps.
 About 2,150 to 2,450 nets cross the centre of the block against roughly 2,300 horizontal tracks that the global router had there, some 950 of them by the plan itself (bank buses, table write data, write data, results), so the global route stage now goes on with any overflow that is left, and derates M2 and M6 less (R18).
+R19 ran the ECO stage on R18's route and a whole `signoff` run on its result: timing improved, but its database failed the routing, DRC and LVS checks (see the open items), so the targets below stay R18's.
 Every open item is listed in `signoff/pending`.
 
 ## Targets
@@ -60,7 +61,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router had there with M2 derated 0.5 (M6 over the macros, M2, M4 and M6 in the band). About 950 of them cross by the plan itself: the four bank buses, the table write data from the configuration to all eight tables, the write data of banks 2 and 3 and the lanes' results (R18). A wider centre channel, taken from the empty strips at the ends of the macro row, made it worse. Derating M2 by 0.3 instead of 0.5 and M6 not at all took a four-iteration trial from 827 to 105 overflow, and with them the global route came out clean after 11 extra iterations (R18, from 43acdc0).
 - On the congested routes of R18's first global route the tree's skew grew from 193 ps to 386 ps at SS, and the balance passes took it to 491 ps. On the clean routes of the second it is 168 ps at SS after the balance (R18).
 - The floorplan derives the outline from the synthesized cell area at 52%, so the four RTL changes after the freeze moved it from the frozen 441.342 x 110.160 um core to 441.018 x 110.430 um, on which R15 to R18 were built. The outline should be taken as fixed figures, which rebuilds every stage.
-- The ECO stage completed for the first time in R19 (e88f43d), with no routing violations, but its repairs on the route stage's extracted wires did not survive the fresh route of the whole block (setup +15.3 ps before, -170.0 ps after). It now repairs setup and hold on the new global route's parasitics (323d919); that run's detailed route and sign-off were in progress at this commit (R19).
+- The ECO stage (`ECO=1`) completed twice in R19. Repairs on the route stage's extracted wires did not survive the fresh route of the whole block (setup +15.3 ps before, -170.0 ps after). Repaired on the new global route's parasitics (323d919), its `signoff` run read setup -34.8 ps (28 endpoints), hold -25.0 ps at FF and clock-pin slew 106.5 ps (21 pins), all better than R18, but port register skew 66.3 ps at FF (433 of 571) and 614 slew pins, and its final database broke 36,075 routing rules and 29,215 DRC rules that its own detailed route had met, with 6 wires missing from the GDS. The cause was not found, so the final database is built from the detailed route by default and R18 stays the best routed database.
 - Setup after routing: -50.0 ps at SS over 437 endpoints in R18 (-298.4 ps in R13), the worst from the result stage's release number to lane 7's `slot_free`, which is the result hand-off below.
 - The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates (-161.8 ps in R13 at SS, -472.2 ps before repair in R14's trial). Registering it costs a cycle of the latency budget (136 of 140), which changes the plan, so it waits for a review.
 - Hold after routing: -92.8 ps at FF in R18 (266 endpoints in `func`, 293 in `shift`, mostly the result stage's scan inputs), since the ECO stage, which repairs hold on the routed wires, was not run. The tree and shift stages repair hold with HB delay cells (R18).
@@ -72,7 +73,7 @@ The CI run (`.ci/run`, which calls `make ci`) passed in a fresh clone of 0111173
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
-- CI took 1,835 s on 0111173 beside a global route and 1,948 s on 7ded1b9, against an aim of 20 minutes; the flow through placement takes 1,645 s of the first.
+- CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9 and 1,484 s on 3390975, against an aim of 20 minutes; the flow through placement takes 1,645 s of the first.
 
 ## Tools
 
