@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typical fast
 REPORT_STAGES = cts shift_hold global_route route $(if $(filter 0,$(ECO)),,eco) final
 RUNTIME = /usr/bin/time -f "%e s, %M KB" -o
 
-.PHONY: back-end stitch cts global-route route eco final gds views figures
+.PHONY: back-end stitch cts global-route route eco patch final gds views figures
 
 back-end: final gds views figures $(FINAL_DIR)/final.png
 stitch: $(FLOW_DIR)/stitch.odb
@@ -19,6 +19,7 @@ cts: $(FLOW_DIR)/shift_hold.odb
 global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+patch: $(FLOW_DIR)/patch_func.odb
 final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
@@ -45,11 +46,18 @@ $(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb flow/scripts/rou
 ECO_TIMING ?= 1
 $(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/routed.tcl,$(ECO_TIMING)))
 
+# patches on the routed database, one mode a session: shift, then functional
+PATCH_TCL = flow/scripts/patch.tcl flow/scripts/branch_balance.tcl flow/scripts/routed.tcl
+$(eval $(call back_end_stage,patch_shift,$(FLOW_DIR)/eco.odb constraints/shift.sdc $(PATCH_TCL)))
+$(eval $(call back_end_stage,patch_func,$(FLOW_DIR)/patch_shift.odb constraints/func.sdc $(PATCH_TCL)))
+
 # final database, netlist, abstract and parasitics
-# The final database comes from the ECO stage. ECO=0 takes it straight from the detailed
-# route instead, which is how R18 was built.
+# The final database comes from the functional patch. PATCH=0 takes it from the ECO stage,
+# which is how R19 to R26 were built, and ECO=0 straight from the detailed route, which is
+# how R18 was built.
 ECO ?= 1
-FINAL_FROM = $(if $(filter 0,$(ECO)),route,eco)
+PATCH ?= 1
+FINAL_FROM = $(if $(filter 0,$(ECO)),route,$(if $(filter 0,$(PATCH)),eco,patch_func))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/$(FINAL_FROM).odb flow/scripts/final.tcl flow/scripts/branch_balance.tcl \
@@ -113,7 +121,7 @@ $(FLOW_DIR)/reports/back_end.txt: $(FIGURE_FILES)
 	{ cat $(FIGURE_FILES); echo; \
 	  grep -h "Total" $(FLOW_DIR)/reports/global_route.txt | tail -1; \
 	  grep -h "Number of violations" $(FLOW_DIR)/logs/route.log | tail -1; \
-	  for stage in stitch cts shift_hold global_route route eco final gds; do \
+	  for stage in stitch cts shift_hold global_route route eco patch_shift patch_func final gds; do \
 	    echo "$$stage runtime $$(cat $(FLOW_DIR)/reports/runtime/$$stage.txt 2>/dev/null)"; \
 	  done; } > $@
 	cat $@

@@ -247,8 +247,9 @@ proc report_clock_pin_slew {limit} {
 # sat within 25 ps of it (R18: 172 of 571 port registers over at FF, queue_empty 72.5 ps
 # early). Their branch has less wire delay than the gated ones, so it speeds up more at the
 # fast corner. The early port registers of each leaf get a delay buffer in front of them,
-# pass by pass, while FF finds them more than target ps early and SS finds them less than
-# target - 10 ps late, since one more buffer adds about 17 ps at SS.
+# pass by pass, while FF finds them more than target ps early and SS finds them at most
+# slow_room ps late, since one more buffer adds about 17 ps at SS and 10 ps at FF. After
+# each pass, settle (a command) brings the new buffers' wires into the estimate.
 proc port_registers {} {
   set names [dict create]
   foreach port [all_inputs -no_clocks] {
@@ -264,7 +265,7 @@ proc port_registers {} {
   return $names
 }
 
-proc delay_early_port_registers {target passes buffer_master} {
+proc delay_early_port_registers {target slow_room passes buffer_master settle} {
   set block [ord::get_db_block]
   set names [port_registers]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -285,7 +286,7 @@ proc delay_early_port_registers {target passes buffer_master} {
     set groups [dict create]
     dict for {pin fast} [dict get $times fast] {
       set slow [dict get $times slow $pin]
-      if {$fast_mean - $fast <= $target || $slow - $slow_mean > $target - 10.0} continue
+      if {$fast_mean - $fast <= $target || $slow - $slow_mean > $slow_room} continue
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
       dict lappend groups [[$iterm getNet] getId] $iterm
     }
@@ -307,6 +308,7 @@ proc delay_early_port_registers {target passes buffer_master} {
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
       incr index
     }
+    uplevel #0 $settle
   }
 }
 
@@ -325,8 +327,6 @@ if {$::env(ECO_TIMING)} {
   split_slow_leaves 50 15.0 20.0 16 BUFx12_ASAP7_75t_L
   record_figures eco_leaves func
   report_clock_pin_slew 60
-  delay_early_port_registers 30.0 5 BUFx2_ASAP7_75t_L
-  record_figures eco_ports func
 
   # Slew and load limits: R13's routed wires left 526 pins over 320 ps at SS, and R18's
   # 549, on nets that the global route stage's repair had judged by estimates.
@@ -500,6 +500,16 @@ if {$::env(ECO_TIMING)} {
   # delay here. In the functional mode the mux passes pclk, so this changes no functional
   # path. test_mode is released while the two domains are measured on clk.
   align_test_clock
+
+  # port registers
+  # R23's ECO delayed them on the route stage's extracted wires, until FF found none more
+  # than 33 ps early. The leaf splits and the fresh route after that took the mean of all
+  # registers from 599.5 to 576.7 ps at SS and from 388.4 to 368.5 ps at FF, and R26 found
+  # 297 port registers up to 98 ps late at SS, all within 21 ps at FF. They are delayed
+  # now, once the tree is complete, and only while one more buffer's 17 ps at SS keeps them
+  # within 30 ps of the mean.
+  delay_early_port_registers 30.0 13.0 5 BUFx2_ASAP7_75t_L legalize_and_route
+  record_figures eco_route_ports func
 
   # Slew on the new routes. The repair on the route stage's wires left 221 pins over 320 ps
   # at SS after the fresh route (R20). The functional SDC holds test_mode and scan_en, and

@@ -1,0 +1,40 @@
+# Patch in the shift mode, on the ECO's routed database
+#
+# The ECO repairs hold in the functional mode only, and R26's sign-off found shift-mode hold
+# misses of up to -39.4 ps at FF (36 endpoints: a bank observe flop to a crossbar scan
+# input, APB registers to the configuration's, rst_n to the core's reset synchronizer at SS).
+# Slew is repaired here too, with 10% margin, since the ECO's repair on its global route left
+# 120 pins over 320 ps at SS after the detailed route (R26).
+#
+# The shift mode's 10 ns period lets hold repair put slow delay cells on any path, and in
+# the first trial of this stage it put 245 ps of them on a functional path from the queue's
+# root_running register to a lane gate's enable, which then missed setup in the functional
+# mode by 110 ps. Here hold is repaired only on the paths that the functional mode does not
+# time: into scan inputs, from the APB registers (on pclk in the functional mode, where hold
+# between the clocks is cut), and from the inputs. Paths from the other registers to the
+# other data pins and enables keep their hold check in the functional mode and are left to
+# its patch; a false path in this session keeps them from the repair.
+source flow/scripts/patch.tcl
+patch_stage patch_shift eco shift {
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    puts "patch_shift: design repair stopped: $message"
+  }
+  set core_registers {}
+  foreach inst [all_registers] {
+    if {![regexp {^u_apb\.|^u_apb_sync\.} [get_full_name $inst]]} {
+      lappend core_registers $inst
+    }
+  }
+  set functional_pins {}
+  foreach pin [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]] {
+    if {![string match */SI [get_full_name $pin]]} {
+      lappend functional_pins $pin
+    }
+  }
+  puts "patch_shift: hold repair left to the functional patch from [llength $core_registers]\
+    registers to [llength $functional_pins] data pins"
+  set_false_path -hold -from $core_registers -to $functional_pins
+  if {[catch {repair_hold 10 -max_buffer_percent 2 -verbose} message]} {
+    puts "patch_shift: hold repair stopped: $message"
+  }
+}
