@@ -106,14 +106,19 @@ proc patch_stage {stage from mode repairs} {
   }
   set pins_before [net_pin_table $block]
 
-  # The global route is started before the repairs, so that it follows their new and
-  # changed nets, with the ECO's layer adjustments.
+  # The repairs run on the extracted wires alone. With the incremental global route
+  # started before them, setup repair stopped with GRT-0703 (no route segment at a pin) in
+  # both of its attempts in R27's first functional patch, and setup stayed at -26.9 ps.
+  uplevel #0 $repairs
+
+  # The incremental global route starts after the repairs, with the ECO's layer
+  # adjustments, and each changed net is marked for it below by taking one of its pins off
+  # and back on.
   set_global_routing_layer_adjustment M2 0.3
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-M7 0.15
   set_global_routing_layer_adjustment M6 0.0
   global_route -start_incremental -allow_congestion
-  uplevel #0 $repairs
 
   # Only new and resized cells are legalized; the others are locked where they stand.
   set locked {}
@@ -132,8 +137,8 @@ proc patch_stage {stage from mode repairs} {
   }
   check_placement -verbose
 
-  # Nets whose pins changed, and nets on new, resized or moved cells, are counted for the
-  # log; the incremental global route gives them new guides, and the others keep theirs.
+  # Nets whose pins changed, and nets on new, resized or moved cells, get new guides from
+  # the incremental global route, and the others keep theirs.
   set touched [dict create]
   dict for {name pins} [net_pin_table $block] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -150,6 +155,14 @@ proc patch_stage {stage from mode repairs} {
         dict set touched [$net getName] 1
       }
     }
+  }
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
   }
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/${stage}_congestion.rpt

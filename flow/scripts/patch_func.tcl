@@ -57,7 +57,52 @@ proc delay_early_ports {fast_limit slow_room passes buffer_master} {
   }
 }
 
+# Clock gates whose enable misses setup at SS, with registers that come early at FF, get a
+# delay buffer in front of their clock pin. R28, the first trial of the patch stages (on
+# R23's ECO database), left ev_valid to the queue's head gate enable at -3.3 ps in sign-off,
+# a path that setup repair could not shorten, while that gate's registers sat about 40 ps before the
+# mean at FF. The later gate clock gives the enable the buffer's delay, and takes its
+# registers towards the mean at FF.
+proc delay_gates_for_enables {slack_limit early_limit buffer_master} {
+  set block [ord::get_db_block]
+  set arrivals [dict get [register_arrivals] clk]
+  set fast_mean [mean [lmap time [dict values [dict get $arrivals fast]] {clock_ps $time}]]
+  set slow_mean [mean [lmap time [dict values [dict get $arrivals slow]] {clock_ps $time}]]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set enable [get_pins "[$inst getName]/ENA"]
+    set slack [get_property $enable slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $slack_limit} continue
+    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
+    set fast {}
+    set slow {}
+    foreach pin $registers {
+      if {[dict exists $arrivals fast $pin]} {
+        lappend fast [expr {[clock_ps [dict get $arrivals fast $pin]] - $fast_mean}]
+        lappend slow [expr {[clock_ps [dict get $arrivals slow $pin]] - $slow_mean}]
+      }
+    }
+    if {![llength $fast]} continue
+    set latest_slow [tcl::mathfunc::max {*}$slow]
+    set mean_fast [mean $fast]
+    puts [format "patch_func: %s enable slack %.1f ps, %d registers at %.1f ps from the mean at FF, latest %.1f ps at SS" \
+      [$inst getName] $slack [llength $fast] $mean_fast $latest_slow]
+    if {$mean_fast > -$early_limit || $latest_slow > 13.0} continue
+    set clock_pin [iterm_pin [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer_master -load_pins [list $clock_pin] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name patch_gate_delay_$index \
+      -net_name patch_gate_delay_${index}_net
+    incr index
+  }
+  puts "patch_func: $index clock gates delayed for their enables"
+}
+
 patch_stage patch_func patch_shift func {
+  if {[catch {delay_gates_for_enables 5.0 20.0 BUFx2_ASAP7_75t_L} message]} {
+    puts "patch_func: gate delay stopped: $message"
+  }
   delay_early_ports 38.0 13.0 2 BUFx2_ASAP7_75t_L
   report_port_registers patch_func_ports
   unset_case_analysis [get_ports {test_mode scan_en}]

@@ -7,7 +7,7 @@
 # 120 pins over 320 ps at SS after the detailed route (R26).
 #
 # The shift mode's 10 ns period lets hold repair put slow delay cells on any path, and in
-# the first trial of this stage it put 245 ps of them on a functional path from the queue's
+# R28, the first trial of this stage, it put 245 ps of them on a functional path from the queue's
 # root_running register to a lane gate's enable, which then missed setup in the functional
 # mode by 110 ps. Here hold is repaired only on the paths that the functional mode does not
 # time: into scan inputs, from the APB registers (on pclk in the functional mode, where hold
@@ -34,7 +34,16 @@ patch_stage patch_shift eco shift {
   puts "patch_shift: hold repair left to the functional patch from [llength $core_registers]\
     registers to [llength $functional_pins] data pins"
   set_false_path -hold -from $core_registers -to $functional_pins
+  # The observe flops' gates take test_mode on their enables, and OpenSTA passes no rising
+  # edge through a clock gate whose enable is held at 1, so with test_mode held the observe
+  # flops were untimed here while sign-off timed them: R28, the first trial of the patch
+  # stages, left the bank 3 observe flop's path into a crossbar scan input at -39.9 ps at FF
+  # in sign-off. The
+  # repair runs with test_mode released, which times both of its values; clk still reaches
+  # the APB flops through the test clock mux, since pclk is no clock in this mode.
+  unset_case_analysis [get_ports test_mode]
   if {[catch {repair_hold 10 -max_buffer_percent 2 -verbose} message]} {
     puts "patch_shift: hold repair stopped: $message"
   }
+  set_case_analysis 1 [get_ports test_mode]
 }
