@@ -52,11 +52,12 @@ $(eval $(call back_end_stage,patch_shift,$(FLOW_DIR)/eco.odb constraints/shift.s
 $(eval $(call back_end_stage,patch_func,$(FLOW_DIR)/patch_shift.odb constraints/func.sdc $(PATCH_TCL)))
 
 # final database, netlist, abstract and parasitics
-# The final database comes from the functional patch. PATCH=0 takes it from the ECO stage,
-# which is how R19 to R26 were built, and ECO=0 straight from the detailed route, which is
-# how R18 was built.
+# PATCH=1 takes the final database from the functional patch, as in R29, whose patch left
+# 90 new nets without guides and so without wires; the patch stage now stops on such nets,
+# and until that is mended the final database comes from the ECO stage by default, as in
+# R19 to R26. ECO=0 takes it straight from the detailed route, which is how R18 was built.
 ECO ?= 1
-PATCH ?= 1
+PATCH ?= 0
 FINAL_FROM = $(if $(filter 0,$(ECO)),route,$(if $(filter 0,$(PATCH)),eco,patch_func))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE

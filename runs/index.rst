@@ -298,3 +298,43 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0
      - 9,983
      - ``r26_handoff.rst``
+   * - R27
+     - a3d3f8b tree to route, e393ad3 ECO and first shift patch, at 8 threads
+     - the committed back end from the tree: tree to route equal to R23; the ECO's port delay on the fresh route left every port register within 41 ps at SS and 7 up to 51 ps early at FF; ECO setup -33.8 ps; its first functional patch was stopped (GRT-0703 in setup repair)
+     - -33.8
+     - -37
+     - -36.1
+     - 0
+     - 
+     - 9,944
+     - ``r27_committed_back_end.rst``
+   * - R28
+     - e393ad3 patch stages on R23's ECO database (trial)
+     - routing every net along the kept guides works (0 violations); shift hold repair slowed a functional path by 110 ps and missed the observe flops; sign-off setup -3.3 ps, func hold pass, 4 shift misses
+     - -3.3
+     - -3
+     - 8.7
+     - 0
+     - 
+     - 10,040
+     - ``r28_patch_trial.rst``
+   * - R29
+     - af196d0 patch stages on R27's ECO database, then final and a whole sign-off
+     - port registers and clock pins pass at every corner, func hold passes, slew 36 pins at SS; setup -23.3 ps, shift hold -51.5 ps, and 90 nets left without wires (routing, lvs, parasitics fail)
+     - -23.3
+     - -26
+     - 8.0
+     - 0
+     - 
+     - 10,034
+     - ``r29_patched.rst``
+   * - R30
+     - tree stage of e393ad3 with smaller tree buffers (trial)
+     - BUFx12 levels and BUFx8 leaves: 18.5% less clock-group power at the tree stage, 34 ps more latency at SS; not in the flow
+     - 0.3
+     - 0
+     - -13.9
+     - 
+     - 
+     - 9,583
+     - ``r30_tree_buffers.rst``

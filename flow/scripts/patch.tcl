@@ -185,6 +185,26 @@ proc patch_stage {stage from mode repairs} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
+  # Some nets that the repairs create before the incremental global route starts come out
+  # of it without guides, even when marked, and the detailed route then leaves them without
+  # wires and reports no violation: R29's functional patch left 90 such nets open, which
+  # sign-off's routing, lvs and parasitics checks found. A net without a wire stops the
+  # stage here. A second route of only those nets (a global route of the whole block for
+  # their guides, every other net's guides cleared) stopped with DRT-1231 on a scan enable
+  # pin in R29's trial, and is not in the flow.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "$stage: [llength $unrouted] nets without wires after the detailed route:\
+      [join [lrange $unrouted 0 9] {, }]"
+  }
+
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose

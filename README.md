@@ -20,8 +20,11 @@ The RTL passes its testbench, coverage and mutation checks, and CI passes on 041
 The hand-off database is R26: R23's ECO database (RTL of 902c953, clock tree, routes and ECO built by e207a21) through the final stage of 227221e, on the core fixed at the freeze's 441.342 x 110.160 um.
 Its whole `signoff` run leaves three checks open: slack (setup -2.1 ps at SS on 2 endpoints, hold -21.3 ps at FF in `func` and -39.4 ps in `shift`), clocks (the queue's head registers 98 ps after the register mean at SS, against 44.4 ps) and electrical (slew on 120 pins at SS). Routing, DRC, LVS, the grid, IR drop (1.67%), clock-pin slew and the gate-level simulation pass.
 Stream power is 40.8% of the workload's standard-cell power on R26's netlist against 40%, and 40.3% and 40.4% on R23's and R25's, which have the dead clock buffers taken out; idle power is 4.2% to 4.8%.
-R25 is the latest run of the committed ECO (227221e) on R23's routes: it takes the dead clock buffers out before its detailed route and lines the test clock up in the shift mode, but its detailed route lost 21.4 ps of setup against R23's 6.0 ps (setup -13.1 ps) and left one M2 spacing error.
-R23's final stage and R24 to R26 were run by hand with make's commands on R23's databases, and the committed flow has not yet been run whole from a clean checkout with `make signoff` at 227221e.
+R27 ran the committed back end from the clock tree (8 threads): up to the detailed route it reproduced R23 to the digit, and its ECO, which now delays early port registers once the tree is complete, left every port register within 41 ps of the mean at SS (R26: 98 ps) but 7 of them up to 51 ps early at FF, and setup at -33.8 ps on its own extraction.
+Two patch stages now follow the ECO, one mode a session, each repairing on the extracted wires of the routed database and routing every net again along the guides that the unchanged nets keep.
+R29 ran them on R27's ECO database; its whole `signoff` run passed port registers and clock pins at every corner and functional hold, but found setup at -23.3 ps, shift hold at -51.5 ps, and 90 nets that the functional patch created left without wires (routing, LVS and parasitics fail), so R29 is not the hand-off.
+The patch stage now stops on a net without a wire, and `PATCH` is 0 by default, so that `make` hands the ECO database to the final stage as before.
+R23's final stage, R24 to R26, R28 and R29's patches were run by hand or in a scratch copy of the checkout with the committed scripts, and the committed flow has not yet been run whole from a clean checkout with `make signoff`.
 Every open item is listed in `signoff/pending`.
 
 ## Targets
@@ -56,11 +59,14 @@ CI (`.ci/run`, which calls `make ci`) passed in 1,328 s on 0419e26, against an a
 
 ## Open items
 
-- The port registers on `clk` miss their window at SS: the queue's head registers sit 98 ps after the register mean, and 297 of 570 port registers are over 44.4 ps, while at FF all are within 21 ps (R23, R26). The ECO delays the port registers that FF finds early, and the skid branches, which have little wire, slow down more than the rest between FF and SS. A repair has to judge both corners at once.
-- Setup is -2.1 ps at SS on 2 endpoints (R26, `ev_valid` to the queue's head gate enable). The detailed route after the ECO's repairs cost 6.0, 12.9 and 21.4 ps of setup in three runs from nearly the same repaired global route (R23 to R25), so a margin larger than 20 ps on the ECO's global route, or a setup repair on the routed wires, is needed to close it.
+- The port registers on `clk` miss their window at SS in R26 (98 ps after the register mean, 297 of 570 over 44.4 ps). R23's ECO had delayed them on the route stage's wires, and the leaf splits and fresh route after that took the register mean about 20 ps earlier. The ECO now delays them on its fresh route once the tree is complete (R27: all within 41 ps at SS, 7 up to 51 ps early at FF), and the functional patch delays those that FF still finds early (R29: every port register within 44.4 ps at every corner).
+- Setup is -2.1 ps at SS on 2 endpoints in R26 and -23.3 ps in R29, both `ev_valid` to the queue's head gate enable, which setup repair has not shortened. The detailed route after the ECO's repairs cost 6.0 to 32.9 ps of setup (R23 to R27). The patch's detailed route along the kept guides moved setup by a few ps (R28), so the patch is the place to close it; a later clock for that gate is held back by the rule that its registers stay within 13 ps of the mean at SS (21.5 ps in R29).
+- The patch stages' open nets: in R29 the functional patch's first 90 new nets (port delay buffers and rebuffers) got no guides from the incremental global route although each was marked, and the detailed route left them unrouted without a violation. A second route of only those nets stopped with DRT-1231 on a scan enable pin (R29's trial). Until that is mended, `PATCH` is 0 by default and the patch stage stops on such nets.
+- Shift-mode hold in R29: the functional patch delayed the configuration's response gate after the shift patch had run, and the shift patch had left the configuration-to-APB paths to the functional mode, where they cross to `pclk` and have no hold check (-51.5 ps at SS over 34). The shift patch must keep paths into the APB registers, and clock changes must come before it.
+- Tree buffers: the tree builder takes BUFx16f for every level and leaf (2,063 of them on `clk` in R27). At the tree stage, BUFx12 levels and BUFx8 leaves took 18.5% off the clock group's power at full clock activity and 184 um2 of area, for 34 ps more latency at SS (R30); this needs a whole back end to take into the flow.
 - The result hand-off is a one-cycle path across the block: a lane's `result_valid` goes through the result stage's choice to `result_take` and back to the lanes' result gates. It missed by 2.8 ps in R21 and is not among the failing paths of R26. Registering it would cost a cycle of the latency budget (136 of 140), which changes the plan.
-- Hold after routing: -21.3 ps at FF in `func` (24 endpoints, from `scan_in[2]` and other inputs to scan inputs) and -39.4 ps in `shift` (36, scan paths from the bank observe flops into the crossbar, and `rst_n` to the core reset synchronizer at SS). The ECO repairs hold in the functional mode only. It now delays the test clock until the APB flops line up with the core flops in the shift mode (R24, R25), which took the APB registers' paths out of the worst list, but the scan paths left need a shift-mode repair that keeps the functional setup paths intact.
-- Slew on 120 pins at SS, 1 at TT and 9 at FF (R26); R25's ECO left 88, 1 and 0.
+- Hold after routing in R26: -21.3 ps at FF in `func` (24 endpoints, from `scan_in[2]` and other inputs to scan inputs) and -39.4 ps in `shift` (36, scan paths from the bank observe flops into the crossbar, and `rst_n` to the core reset synchronizer at SS). The patch stages repair hold on the routed wires in each mode: R29 passes functional hold at every corner, and R28 left 4 shift misses from observe flops, whose gates pass no clock edge in OpenSTA while `test_mode` holds their enables at 1; the shift patch now releases `test_mode` for its repair.
+- Slew on 120 pins at SS, 1 at TT and 9 at FF (R26); R29's patches, with 10% margin, left 36, 9 and 9.
 - Stream power is 40.8% of the workload's standard-cell power against 40% on R26's netlist, and 40.3% to 40.4% with the dead clock buffers taken out (R23, R25). Taking out the clock buffers that reach no sink saved about 0.19 mW in the stream run and 0.17 mW in the workload against R21. The tree above the unit gates still runs whenever the root gate is open, and about 0.74 mW of it (typical corner, every clock net switching) is BUFx16f delay links that the tree builder inserts for its latency balance; `-delay_buffer_derate 0` did not change them, and `-no_insertion_delay` builds one mixed tree in which the registers without a gate end 150 to 380 ps early (trials at the tree stage, not kept).
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router has there, some 950 of them by the plan itself (the four bank buses, the table write data to all eight tables, the write data of banks 2 and 3 and the lanes' results). Derating M2 by 0.3 and M6 not at all lets the global route come out clean (R18, R20).
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
@@ -85,7 +91,7 @@ Nothing else is fetched.
 | `make bench` | All testbench runs in Verilator |
 | `tb/run_random.sh [cycles] [seed ...]` | Random traffic, APB writes and core resets against the RTL's assertions |
 | `make place` | Synthesis, floorplan, power grid, taps, scan flop swap and placement |
-| `make back-end` | Scan stitching, clock tree, routing, the final database, GDS and views |
+| `make back-end` | Scan stitching, clock tree, routing, ECO, the final database, GDS and views (`PATCH=1` adds the two patch stages) |
 | `make signoff` | Everything from a clean checkout, then the whole `signoff` run and our own checks |
 
 `build/` holds every result and may be a link to a cache folder.

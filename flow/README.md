@@ -44,8 +44,8 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route (guides kept in `route.guide`), fill, supplies of marked cells | `route.tcl`, `routed.tcl` | `route.odb` |
 | ECO (skipped with `ECO=0`): clock loop and supply fixes; on the extracted wires, buffers for distant clock leaves and early port registers, and slew repair; a new global route of the whole block, setup and functional hold repair on its parasitics (`ECO_TIMING=0` keeps only the fixes), delay in front of the test clock mux to line the shift mode's APB flops up with the core flops, removal of clock buffers that reach no sink, and a detailed route | `eco.tcl`, `routed.tcl` | `eco.odb`, `eco_global_route.odb` |
-| patch in the shift mode (skipped with `PATCH=0`): slew repair with 10% margin and shift-mode hold repair on the ECO database's extracted wires, an incremental global route of the changed nets, and a detailed route of every net along the guides | `patch_shift.tcl`, `patch.tcl` | `patch_shift.odb`, `patch_shift_global_route.odb` |
-| patch in the functional mode: slew, setup and hold repair on the extracted wires of the shift patch's database, routed the same way | `patch_func.tcl`, `patch.tcl` | `patch_func.odb`, `patch_func_global_route.odb` |
+| patch in the shift mode (run with `PATCH=1`): on the ECO database's extracted wires, slew repair with 10% margin, and hold repair with `test_mode` released on the paths that the functional mode does not time (into scan inputs, from the APB registers, from the inputs); then an incremental global route of the changed nets and a detailed route of every net along the guides | `patch_shift.tcl`, `patch.tcl` | `patch_shift.odb`, `patch_shift_global_route.odb` |
+| patch in the functional mode, on the shift patch's extracted wires: a later clock for gates whose enable misses setup while their registers come early at FF, delay for port registers that FF finds early, then slew, setup, hold, setup and hold repair, routed the same way | `patch_func.tcl`, `patch.tcl` | `patch_func.odb`, `patch_func_global_route.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
@@ -64,9 +64,10 @@ session, since the shift mode's SDC cannot follow the functional one in a sessio
 detailed route beside the kept wires of the unchanged nets assigned tracks to every net
 again and stood at 2.7 million violations after its first pass (first trial of the patch),
 so each patch takes every signal wire off and routes the whole block again, but along the
-guides that the nets kept, with new guides only for the nets that changed. The final
-database comes from the functional patch, from the ECO stage with `PATCH=0`, or straight
-from the detailed route with `ECO=0`.
+guides that the nets kept, with new guides only for the nets that changed. A net that a
+patch leaves without a wire stops the stage (R29 left 90). The final database comes from
+the ECO stage by default, from the functional patch with `PATCH=1`, or straight from the
+detailed route with `ECO=0`.
 
 ## Synthesis
 
