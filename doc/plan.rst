@@ -381,6 +381,7 @@ Setup repair then leaves the tree's buffers alone, since it would otherwise swap
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
 The later balances move the core's mean, so the ECO measures both halves again on its own global route, with ``test_mode`` released for the measurement, and puts buffers in front of the mux's ``clk`` input until the APB flops are within 10 ps of the core flops at FF.
 It also takes out the clock buffers that the balances and leaf splits leave without a sink, before its detailed route.
+The port registers' window is judged at SS and FF at once: the ECO delays those that FF finds over 30 ps early only while one more buffer keeps them within 30 ps of the mean at SS, on its fresh route once the tree is complete (R27), and the functional patch stage, with ``PATCH=1``, does the same on the extracted wires for those still 38 ps early (R29: every port register within 44.4 ps at SS, TT and FF).
 
 Timing plan
 -----------

@@ -63,6 +63,14 @@ Sign-off
 
 ``clocks`` failed only because its pending row had nothing left to hold: every port register and clock pin passed.
 Our checks passed on floorplan, four-state reset (RTL and netlist), netlist and scan shift.
+The power check (3 threads) read, with the 90 open nets carrying no wire capacitance::
+
+   run         window (cycles)  total mW  macro mW  cells mW annotated  128 en   64 en
+   workload      6317-9645        56.197    41.116    15.082   100.00%   1.000   0.019
+   idle          1386-21385        2.285     1.676     0.610   100.00%   0.000   0.000
+   stream        1307-9730        22.904    16.841     6.063   100.00%   0.249   0.000
+   idle / workload standard-cell power 0.040, within the limit 0.15
+   stream / workload standard-cell power 0.402, over the limit 0.40
 
 Diagnosis
 ---------
