@@ -8,7 +8,7 @@ BACK_END_TCL = $(COMMON_TCL) flow/scripts/figures.tcl flow/scripts/clock_report.
   flow/scripts/repair_hold.tcl
 FINAL_DIR = $(FLOW_DIR)/final
 VIEW_CORNERS = slow typical fast
-REPORT_STAGES = cts shift_hold global_route route $(if $(filter 0,$(ECO)),,eco) final
+REPORT_STAGES = cts shift_hold global_route route $(if $(filter 0,$(ECO)),,eco $(if $(filter 0,$(PATCH)),,patch_func patch_func2 patch_shift)) final
 RUNTIME = /usr/bin/time -f "%e s, %M KB" -o
 
 .PHONY: back-end stitch cts global-route route eco patch final gds views figures
@@ -19,7 +19,7 @@ cts: $(FLOW_DIR)/shift_hold.odb
 global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
-patch: $(FLOW_DIR)/patch_func.odb
+patch: $(FLOW_DIR)/patch_shift.odb
 final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
@@ -46,19 +46,18 @@ $(eval $(call back_end_stage,route,$(FLOW_DIR)/global_route.odb flow/scripts/rou
 ECO_TIMING ?= 1
 $(eval $(call back_end_stage,eco,$(FLOW_DIR)/route.odb constraints/func.sdc flow/scripts/branch_balance.tcl flow/scripts/routed.tcl,$(ECO_TIMING)))
 
-# patches on the routed database, one mode a session: shift, then functional
+# patches on the routed database, one mode a session: functional twice, then shift
 PATCH_TCL = flow/scripts/patch.tcl flow/scripts/branch_balance.tcl flow/scripts/routed.tcl
-$(eval $(call back_end_stage,patch_shift,$(FLOW_DIR)/eco.odb constraints/shift.sdc $(PATCH_TCL)))
-$(eval $(call back_end_stage,patch_func,$(FLOW_DIR)/patch_shift.odb constraints/func.sdc $(PATCH_TCL)))
+$(eval $(call back_end_stage,patch_func,$(FLOW_DIR)/eco.odb constraints/func.sdc $(PATCH_TCL)))
+$(eval $(call back_end_stage,patch_func2,$(FLOW_DIR)/patch_func.odb constraints/func.sdc $(PATCH_TCL)))
+$(eval $(call back_end_stage,patch_shift,$(FLOW_DIR)/patch_func2.odb constraints/shift.sdc $(PATCH_TCL)))
 
 # final database, netlist, abstract and parasitics
-# PATCH=1 takes the final database from the functional patch, as in R29, whose patch left
-# 90 new nets without guides and so without wires; the patch stage now stops on such nets,
-# and until that is mended the final database comes from the ECO stage by default, as in
-# R19 to R26. ECO=0 takes it straight from the detailed route, which is how R18 was built.
+# The final database comes from the shift patch, the last stage; PATCH=0 takes it from the
+# ECO stage, as in R19 to R26, and ECO=0 straight from the detailed route, as in R18.
 ECO ?= 1
-PATCH ?= 0
-FINAL_FROM = $(if $(filter 0,$(ECO)),route,$(if $(filter 0,$(PATCH)),eco,patch_func))
+PATCH ?= 1
+FINAL_FROM = $(if $(filter 0,$(ECO)),route,$(if $(filter 0,$(PATCH)),eco,patch_shift))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/$(FINAL_FROM).odb flow/scripts/final.tcl flow/scripts/branch_balance.tcl \
@@ -122,7 +121,7 @@ $(FLOW_DIR)/reports/back_end.txt: $(FIGURE_FILES)
 	{ cat $(FIGURE_FILES); echo; \
 	  grep -h "Total" $(FLOW_DIR)/reports/global_route.txt | tail -1; \
 	  grep -h "Number of violations" $(FLOW_DIR)/logs/route.log | tail -1; \
-	  for stage in stitch cts shift_hold global_route route eco patch_shift patch_func final gds; do \
+	  for stage in stitch cts shift_hold global_route route eco patch_func patch_func2 patch_shift final gds; do \
 	    echo "$$stage runtime $$(cat $(FLOW_DIR)/reports/runtime/$$stage.txt 2>/dev/null)"; \
 	  done; } > $@
 	cat $@

@@ -82,9 +82,14 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+# Levels take BUFx12 at most and leaves BUFx8. With BUFx16f throughout, the tree's buffers
+# drew 3.27 of the stream run's 6.06 mW of standard-cell power on R29's netlist, since most
+# of them switch whenever the root gate is open. The smaller buffers took 18.5% off the clock
+# group at the tree stage, for 34 ps more latency at SS (R30).
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_L \
   -sink_clustering_enable \
   -balance_levels \
   -sink_clustering_size 24 \

@@ -1,24 +1,31 @@
-# Patch in the shift mode, on the ECO's routed database
+# Patch in the shift mode, after the functional mode's
 #
 # The ECO repairs hold in the functional mode only, and R26's sign-off found shift-mode hold
 # misses of up to -39.4 ps at FF (36 endpoints: a bank observe flop to a crossbar scan
 # input, APB registers to the configuration's, rst_n to the core's reset synchronizer at SS).
-# Slew is repaired here too, with 10% margin, since the ECO's repair on its global route left
-# 120 pins over 320 ps at SS after the detailed route (R26).
+# Slew is repaired here too, with 20% margin, since the ECO's repair on its global route left
+# 120 pins over 320 ps at SS after the detailed route (R26), and R29's patches with 10%
+# margin still left 36.
+#
+# This patch comes last because the functional one moves clocks. In R29 it ran first, the
+# functional patch then delayed the configuration's response gate, and sign-off found shift
+# hold at -51.5 ps from the response registers to the APB read data.
 #
 # The shift mode's 10 ns period lets hold repair put slow delay cells on any path, and in
 # R28, the first trial of this stage, it put 245 ps of them on a functional path from the queue's
 # root_running register to a lane gate's enable, which then missed setup in the functional
 # mode by 110 ps. Here hold is repaired only on the paths that the functional mode does not
-# time: into scan inputs, from the APB registers (on pclk in the functional mode, where hold
-# between the clocks is cut), and from the inputs. Paths from the other registers to the
+# time: into scan inputs, between the core and the APB registers (on pclk in the functional
+# mode, where hold between the clocks is cut), and from the inputs. Paths from the other registers to the
 # other data pins and enables keep their hold check in the functional mode and are left to
 # its patch; a false path in this session keeps them from the repair.
 source flow/scripts/patch.tcl
-patch_stage patch_shift eco shift {
-  if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+patch_stage patch_shift patch_func2 shift {
+  unset_case_analysis [get_ports test_mode]
+  if {[catch {repair_design -slew_margin 20 -cap_margin 10 -verbose} message]} {
     puts "patch_shift: design repair stopped: $message"
   }
+  set_case_analysis 1 [get_ports test_mode]
   set core_registers {}
   foreach inst [all_registers] {
     if {![regexp {^u_apb\.|^u_apb_sync\.} [get_full_name $inst]]} {
@@ -27,7 +34,8 @@ patch_stage patch_shift eco shift {
   }
   set functional_pins {}
   foreach pin [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]] {
-    if {![string match */SI [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {![string match */SI $name] && ![regexp {^u_apb\.|^u_apb_sync\.} $name]} {
       lappend functional_pins $pin
     }
   }

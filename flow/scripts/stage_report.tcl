@@ -25,7 +25,10 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   route -
-  eco {
+  eco -
+  patch_func -
+  patch_func2 -
+  patch_shift {
     # Extracted parasitics count only once they come back as SPEF for each corner.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $flow_dir/${stage}_$mode.spef

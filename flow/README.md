@@ -44,8 +44,9 @@ content of its inputs or its settings change: each stage has a hash stamp in
 | global route, gate and leaf balance on its parasitics, setup repair | `global_route.tcl`, `leaf_balance.tcl` | `global_route.odb` |
 | detailed route (guides kept in `route.guide`), fill, supplies of marked cells | `route.tcl`, `routed.tcl` | `route.odb` |
 | ECO (skipped with `ECO=0`): clock loop and supply fixes; on the extracted wires, buffers for distant clock leaves and early port registers, and slew repair; a new global route of the whole block, setup and functional hold repair on its parasitics (`ECO_TIMING=0` keeps only the fixes), delay in front of the test clock mux to line the shift mode's APB flops up with the core flops, removal of clock buffers that reach no sink, and a detailed route | `eco.tcl`, `routed.tcl` | `eco.odb`, `eco_global_route.odb` |
-| patch in the shift mode (run with `PATCH=1`): on the ECO database's extracted wires, slew repair with 10% margin, and hold repair with `test_mode` released on the paths that the functional mode does not time (into scan inputs, from the APB registers, from the inputs); then an incremental global route of the changed nets and a detailed route of every net along the guides | `patch_shift.tcl`, `patch.tcl` | `patch_shift.odb`, `patch_shift_global_route.odb` |
-| patch in the functional mode, on the shift patch's extracted wires: a later clock for gates whose enable misses setup while their registers come early at FF, delay for port registers that FF finds early, then slew, setup, hold, setup and hold repair, routed the same way | `patch_func.tcl`, `patch.tcl` | `patch_func.odb`, `patch_func_global_route.odb` |
+| patch in the functional mode (skipped with `PATCH=0`), on the ECO database's extracted wires: a buffer beside the driver of a gate enable that misses setup over a long wire, a later clock for gates whose enable misses setup while their registers come early at FF, delay for port registers that FF finds early, then slew repair with 20% margin, setup repair to 15 ps, hold to 5 ps, setup to 10 ps and hold again; the changed nets get guides from a new global route, the others keep theirs, and every net is routed again in detail | `patch_func.tcl`, `patch.tcl` | `patch_func.odb`, `patch_func_global_route.odb` |
+| second functional patch, on the first one's extracted wires: slew repair with 20% margin, setup repair to 25 ps and hold repair to 5 ps that keeps 25 ps of setup slack, routed the same way | `patch_func2.tcl`, `patch.tcl` | `patch_func2.odb`, `patch_func2_global_route.odb` |
+| patch in the shift mode, on the second functional patch's extracted wires: slew repair with 20% margin, and hold repair with `test_mode` released on the paths that the functional mode does not time (into scan inputs, between the core and the APB registers, from the inputs), routed the same way | `patch_shift.tcl`, `patch.tcl` | `patch_shift.odb`, `patch_shift_global_route.odb` |
 | final database, DEF, netlist, LEF, SPEF | `final.tcl` | `final/` |
 | GDS | KLayout's `def2stream.py` | `final/final.gds` |
 | Liberty view a corner, one session each | `views.tcl` | `final/kenilworth_mor_*.lib` |
@@ -59,15 +60,20 @@ and routes the whole block again. Its first complete run repaired on the route s
 wires and lost the gains to the new route's detours, so setup and hold are repaired on the
 new global route (R19). The stage saves its database before it extracts its own figures,
 since extraction drops the router's patches (R19's database broke 36,075 routing rules that
-way). The two patch stages then repair on the routed and extracted wires, one mode a
-session, since the shift mode's SDC cannot follow the functional one in a session. A
-detailed route beside the kept wires of the unchanged nets assigned tracks to every net
-again and stood at 2.7 million violations after its first pass (first trial of the patch),
-so each patch takes every signal wire off and routes the whole block again, but along the
-guides that the nets kept, with new guides only for the nets that changed. A net that a
-patch leaves without a wire stops the stage (R29 left 90). The final database comes from
-the ECO stage by default, from the functional patch with `PATCH=1`, or straight from the
-detailed route with `ECO=0`.
+way). The three patch stages then repair on the routed and extracted wires, one mode a
+session, since the shift mode's SDC cannot follow the functional one in a session. The
+functional patch comes first, because it moves clocks and the shift patch must see them
+(R29), and it runs twice, since the routes of the nets that it changes come out longer
+than the estimate on which it repaired them (R31). A detailed route beside the kept wires
+of the unchanged nets assigned tracks to every net again and stood at 2.7 million
+violations after its first pass (first trial of the patch), so each patch takes every
+signal wire off and routes the whole block again. The nets that changed get guides from a
+new global route, and every other net gets its old guides back, since new guides for every
+net cost up to 90 ps of setup (R31). An incremental global route of the changed nets left
+90 nets without guides (R29) or crashed (R31), and a net that a patch leaves without
+guides or wires stops the stage. The final database comes from the functional and shift
+patches by default, from the ECO stage with `PATCH=0`, or straight from the detailed route
+with `ECO=0`.
 
 ## Synthesis
 
