@@ -366,6 +366,7 @@ Clock tree
 
 The root gate is placed under the ``clk`` pin, with its enable register beside it.
 The tree is built by OpenROAD's tree builder below the root gate, with the clock gates upsized so that they drive their own leaves.
+Its levels take BUFx12 at most and its leaves BUFx8, since nearly all of the tree above the unit gates switches in the ``stream`` run as well, where BUFx16f throughout made it 3.27 of that run's 6.06 mW of standard-cell power (R29, R32).
 The builder stops splitting a small gated net once a region holds few enough sinks, however far apart they lie, and legalization pushes the buffers that it drops on a macro out to the macro's edge.
 So every leaf whose registers spread more than 30 um in x or y is cut into clusters with a buffer each, and a leaf buffer away from its registers is moved back to their centre.
 The builder balances the 230 gated branches only roughly, so our own pass then compares each gate's registers with the mean of all registers at SS.
@@ -381,7 +382,7 @@ Setup repair then leaves the tree's buffers alone, since it would otherwise swap
 In ``test_mode`` the APB domain's clock comes through the test clock mux, whose ``clk`` input is moved to an earlier net of the tree so that the two halves of the crossing are clocked within about 12 ps of each other.
 The later balances move the core's mean, so the ECO measures both halves again on its own global route, with ``test_mode`` released for the measurement, and puts buffers in front of the mux's ``clk`` input until the APB flops are within 10 ps of the core flops at FF.
 It also takes out the clock buffers that the balances and leaf splits leave without a sink, before its detailed route.
-The port registers' window is judged at SS and FF at once: the ECO delays those that FF finds over 30 ps early only while one more buffer keeps them within 30 ps of the mean at SS, on its fresh route once the tree is complete (R27), and the functional patch stage, with ``PATCH=1``, does the same on the extracted wires for those still 38 ps early (R29: every port register within 44.4 ps at SS, TT and FF).
+The port registers' window is judged at SS and FF at once: the ECO delays those that FF finds over 30 ps early only while one more buffer keeps them within 30 ps of the mean at SS, on its fresh route once the tree is complete (R27), and the first functional patch does the same on the extracted wires for those still 38 ps early (R29, R31: every port register within 44.4 ps at SS, TT and FF).
 
 Timing plan
 -----------

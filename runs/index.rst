@@ -338,3 +338,23 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 
      - 9,583
      - ``r30_tree_buffers.rst``
+   * - R31
+     - patch stages of c3858ab's trials on R27's ECO database, then final and a whole sign-off
+     - no open net; hold, port registers, clock pins, routing, LVS and DRC pass; setup -26.3 ps (5), slew 7 pins at SS, stream power 40.2%
+     - -26.3
+     - -76
+     - 5.0
+     - 0
+     - 0
+     - 10,065
+     - ``r31_patch_routes.rst``
+   * - R32
+     - c3858ab from R27's stitched database (tree with BUFx12 levels and BUFx8 leaves), patches, final and a whole sign-off
+     - setup, hold, routing, LVS, DRC, IR pass, stream power 39.2%; one BUFx8 leaf on 43 crossbar gates leaves 22 slew pins and 3 late port registers
+     - 1.1
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 9,924
+     - ``r32_small_tree_buffers.rst``

@@ -64,5 +64,5 @@ R31's database (the stages as above, ``patch_func`` of trial 3 with its 10 ps ho
 
 Hold passed in both modes at every corner, every port register and clock pin passed, and routing, LVS, parasitics, DRC, the grid and IR drop passed.
 ``clocks`` failed only on its stale pending row, and ``record`` on the figures of R26 in ``runs/signoff.csv``, since this run did not record.
-The power check was not run on R31; R29's netlist on the same tree read 40.2%.
+The power check on R31's final netlist (3 threads, in the scratch copy) read stream 40.2% (6.069 of 15.086 mW, over the limit) and idle 4.1%.
 ``_79113_/A`` is a load of a BUFx16f that drives 25 gates over 44 fF of wire; its slew is in the wire, and slew repair on the placement estimate did not see it.
