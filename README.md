@@ -15,7 +15,7 @@ The plan and the specification are in `doc/` (`plan.rst`, `interface.rst`, `inte
 The RTL is frozen at commit 56bb2b5 (observe points added), and later RTL changes need a reason from a report, a review or a failing test.
 Four have followed, each listed with its reason in `doc/plan.rst`: a disabled lane reads as idle with an event parked in its slot (the random bench's failing seed), the table strobes, read-back word and idle flags between the configuration and the lanes are registered at both ends, each quarter of a lane's current row has its own copy of the buffer select, and a lane's `slot_free` no longer closes a loop through the queue.
 A table read now takes 8 `pclk` cycles, the interface's limit.
-The RTL passes its testbench, coverage and mutation checks, and CI passes on 0419e26.
+The RTL passes its testbench, coverage and mutation checks, and CI passes on b69a4ce.
 
 The hand-off database is R32: the back end of c3858ab (tree with BUFx12 levels and BUFx8 leaves, ECO, two functional patches and a shift patch on the routed database) run from R27's scan-stitched database, on the core fixed at the freeze's 441.342 x 110.160 um.
 Its whole `signoff` run passes setup and hold in both modes at every corner (+1.1 ps and +0.5 ps), routing, DRC, LVS, parasitics, the grid, IR drop (1.55%) and the gate-level simulation, and our own checks all pass, stream power included (39.2%).
@@ -52,7 +52,7 @@ R32 is the hand-off and the latest whole `signoff` run (c3858ab's back end); R11
 | Four-state reset | no unknown control output after reset | passes on the RTL and on the final netlist | own reset check on R32's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-CI (`.ci/run`, which calls `make ci`) passed in 1,328 s on 0419e26, against an aim of 20 minutes.
+CI (`.ci/run`, which calls `make ci`) passed in 692 s on b69a4ce (a clean clone, 8 threads, nothing else running beside it for most of the run), against an aim of 20 minutes.
 
 ## Open items
 
@@ -68,7 +68,7 @@ CI (`.ci/run`, which calls `make ci`) passed in 1,328 s on 0419e26, against an a
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
-- CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9, 1,484 s on 3390975 and 1,328 s on 0419e26, against an aim of 20 minutes.
+- CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9, 1,484 s on 3390975, 1,328 s on 0419e26 and 692 s on b69a4ce, against an aim of 20 minutes.
 
 ## Tools
 
