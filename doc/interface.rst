@@ -158,7 +158,7 @@ Events and results
 ------------------
 
 An event reports a match of rule ``ev_rule`` in group ``ev_group`` whose last byte is at ``ev_end``.
-Events must arrive in nondecreasing ``ev_end``, and each result leaves in exactly the order in which its event was accepted.
+Events must arrive in nondecreasing ``ev_end``, counted modulo 2^24 like the offsets, and each result leaves in exactly the order in which its event was accepted.
 
 The age of a row ``q`` is ``d = (W - q) mod 2^20``, where ``W`` is the number of the next row to be written.
 A row is in the window when ``1 <= d <= min(1024, R)``, where ``R`` is the count of rows written since the core reset.
@@ -179,7 +179,7 @@ The event that lane is scanning and the one in its next-event slot do not count 
 Flow tag check
 ~~~~~~~~~~~~~~
 
-When the event leaves the skid, ``ev_flow`` is compared with the tag of the segment that holds the end row, if that segment is one of the last eight segments of the stream.
+When the event leaves the skid, ``ev_flow`` is compared with the tag of the segment that holds the end row, if the end row is in the window and its segment is one of the last eight segments of the stream.
 A mismatch gives a result with ``res_start = ev_end`` and ``res_window_exceeded = 1``, without a scan, and counts in ``MISMATCH_COUNT``.
 An older segment is not checked.
 
@@ -226,7 +226,7 @@ Ordering and throughput
 
 Each group has one lane, which scans its events one after another, starting the next event in the cycle after the last one ends when its first row is ready.
 A 64-byte match takes exactly 128 scan cycles, so eight lanes resolve one such match every 16 cycles when matches are spread over every group.
-Results are held in a reorder buffer of 32 entries, so a lane stops when its next result is 32 or more places ahead of the oldest unreleased event.
+Results are held in a reorder buffer of 32 entries, so a lane stops when its next result is 32 or more places ahead of the oldest event whose result has not yet moved into the output skid.
 A result of a 64-byte match leaves at most 140 cycles after its event is accepted, with its lane free and no older result pending.
 A long scan holds every later result: a full window with the stream stopped takes up to 32,768 steps.
 
@@ -294,12 +294,12 @@ Every register is reset by the core reset, and the lane tables are not.
      - ``RING_LIMIT``
      - RW
      - 4
-     - 5:0 waiting events a group may hold, 1 to 32; writing any other value ends with ``PSLVERR`` and keeps the old value
+     - 5:0 waiting events a group may hold, 1 to 32; writing any 32-bit value other than 1 to 32 ends with ``PSLVERR`` and keeps the old value
    * - 0x00C
      - ``STATUS``
      - RO
      - 0x0001_00FF
-     - ``LANES-1:0`` lane idle, 16 every queue empty
+     - ``LANES-1:0`` lane idle, 16 the event skid and every ring are empty
    * - 0x010
      - ``TABLE_SELECT``
      - RW
@@ -319,12 +319,15 @@ Every register is reset by the core reset, and the lane tables are not.
      - ``FLAGGED_COUNT``
      - RO
      - 0
-     - 15:0 results released with ``res_window_exceeded``, wrapping
+     - 15:0 results taken at the port with ``res_window_exceeded``, wrapping
    * - 0x02C
      - ``MISMATCH_COUNT``
      - RO
      - 0
      - 15:0 events that failed the flow tag check, wrapping
+
+A write to a read-only register is ignored and ends with OKAY.
+Bits outside the fields of ``LANE_ENABLE`` and ``TABLE_SELECT`` read as 0 and ignore writes.
 
 A ``TABLE_COMMAND`` write is refused with ``PSLVERR`` and does nothing when the selected lane is 8 or more, or is enabled, or is not idle.
 An enabled lane is idle when it has no event in its scan, its next-event slot or its result register, and no row read outstanding.
@@ -334,7 +337,8 @@ Access timing
 ~~~~~~~~~~~~~
 
 Every access crosses to the core clock and back, so ``apb_pready`` rises a few ``pclk`` cycles after the access phase starts.
-An access takes at most 8 ``pclk`` cycles when the core is out of reset.
+An access takes at most 8 ``pclk`` cycles when the core is out of reset and both clocks run at their rated frequencies.
+One that starts within 10 ``pclk`` cycles after ``rst_n`` rises can take up to 16, since it waits for the end of the reset handshake.
 
 Resets
 ------
@@ -347,14 +351,16 @@ Both resets are asynchronous inputs, synchronized by two flops each in their own
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears the history, the queues, the lanes, the results and every register. The stream restarts at offset 0. Lane tables keep their contents. ``s_axis_tready``, ``ev_ready`` and ``res_valid`` are low until the reset has been released for two cycles.
+     - Clears the history, the queues, the lanes, the results and every register. The stream restarts at offset 0. Lane tables keep their contents. ``rst_n`` must be held low for at least three ``clk`` cycles. ``s_axis_tready``, ``ev_ready`` and ``res_valid`` are low until the reset has been released for two cycles. They fall by the third rising edge of ``clk`` after ``rst_n`` falls, and beats and events taken before then are discarded with the history.
    * - ``presetn`` alone
      - Resets the APB slave only, and the core runs on. ``apb_pready`` is low during the reset. An access already passed to the core completes there, and the slave waits for that acknowledge to end before it serves the next access.
    * - Both
      - As each alone.
 
-An APB access whose request is pending in the core when the core reset ends is answered with ``PSLVERR`` and has no effect, even if it had not been performed.
-This also covers an access started while the core is in reset, which waits for the end of the reset.
+An APB access that starts while ``rst_n`` is low is answered with ``PSLVERR`` after the reset and has no effect.
+An access in progress when ``rst_n`` falls is either performed before the reset and answered OKAY, or answered with ``PSLVERR``, in which case it has no effect, except that a table write may already have been performed.
+An access that starts within 10 ``pclk`` cycles after ``rst_n`` rises can also be answered with ``PSLVERR``, and then has no effect.
+An access starts when its setup phase is sampled.
 
 Scan test
 ---------

@@ -272,12 +272,17 @@ Each unit, each lane and each row buffer, bank output register and register bank
 The test enable of every gate below the root is ``scan_en`` or the synchronized core reset, so a reset reaches every flop (DR-1).
 The root gate takes only ``scan_en`` on its test pin, and the core reset opens it through its enable register a cycle later.
 That keeps the large core reset tree off the root gate, whose enable has to be ready at the clock root (run R04).
+It relies on the minimum width of ``rst_n`` in the interface, three ``clk`` cycles, which gives the enable register two cycles of synchronized reset, so a pulse across a single edge while the block is idle would leave every register behind the root gate unreset.
 
 Resets and modes
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``presetn`` each pass a two-flop synchronizer of ordinary flops, and the logic uses the synchronized reset synchronously, so every flop can be scanned.
-The core half of the crossing answers a request that is pending when the core reset ends with an error and no access.
+The core reset also sets a notice flop in the core half of the crossing, which the APB half synchronizes and acknowledges once it has seen the core's acknowledge low.
+The core clears the notice when the acknowledge arrives and serves no request until that acknowledge has fallen again, which the APB half lets happen only after it has seen the notice fall.
+A request that is up at that point belongs to an access that started before the notice fell, and so possibly while ``rst_n`` was low or across the reset, and it is answered with an error and no access.
+The core leaves its response register alone from the reset until then, so the APB half never samples it while it changes.
+In the worst case the handshake crosses four times, each crossing taking up to three ``pclk`` edges plus one to wait for the acknowledge or up to four ``clk`` cycles, so with the shortest reset it ends about 9 ``pclk`` cycles after ``rst_n`` rises and the interface allows 10.
 In ``test_mode`` the APB domain is clocked from ``clk`` through the test clock mux.
 The sign-off modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (``test_mode`` high, ``clk`` at 10 ns).
 ``scan_en`` is left free in ``shift`` so that capture paths between the two halves of the crossing are timed on one clock as well as the shift paths.

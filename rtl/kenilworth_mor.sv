@@ -73,6 +73,8 @@ module kenilworth_mor #(
   logic acknowledge;
   logic [31:0] response_rdata;
   logic response_error;
+  logic reset_notice;
+  logic notice_acknowledge;
 
   // configuration
   logic [LANES-1:0] lane_enable;
@@ -173,7 +175,9 @@ module kenilworth_mor #(
     .request_wdata   (request_wdata),
     .acknowledge     (acknowledge),
     .response_rdata  (response_rdata),
-    .response_error  (response_error)
+    .response_error  (response_error),
+    .reset_notice    (reset_notice),
+    .notice_acknowledge (notice_acknowledge)
   );
 
   mor_config #(
@@ -190,6 +194,8 @@ module kenilworth_mor #(
     .acknowledge     (acknowledge),
     .response_rdata  (response_rdata),
     .response_error  (response_error),
+    .reset_notice    (reset_notice),
+    .notice_acknowledge (notice_acknowledge),
     .config_busy     (config_busy),
     .lane_enable     (lane_enable),
     .lane_idle       (lane_idle),

@@ -3,6 +3,9 @@
 // synchronized acknowledge brings the response back. We raise the next
 // request only after that acknowledge has fallen, which also holds off new
 // accesses after an APB reset until the core has finished the one it had.
+// A core reset raises a notice that we acknowledge once we have seen the
+// core's acknowledge low, so the core knows that we no longer sample its
+// response when it answers again.
 
 module mor_apb (
   input  logic        clk_apb,
@@ -24,10 +27,13 @@ module mor_apb (
   output logic [31:0] request_wdata,
   input  logic        acknowledge,
   input  logic [31:0] response_rdata,
-  input  logic        response_error
+  input  logic        response_error,
+  input  logic        reset_notice,
+  output logic        notice_acknowledge
 );
 
   logic acknowledge_seen;
+  logic notice_seen;
   logic start;
   logic finish;
 
@@ -36,6 +42,19 @@ module mor_apb (
     .d   (acknowledge),
     .q   (acknowledge_seen)
   );
+
+  mor_sync u_notice_sync (
+    .clk (clk_apb),
+    .d   (reset_notice),
+    .q   (notice_seen)
+  );
+
+  // core reset notice
+  // This flop has no APB reset, so that a core reset completes its handshake
+  // while presetn is low as well.
+  always_ff @(posedge clk_apb) begin
+    notice_acknowledge <= notice_seen && (notice_acknowledge || !acknowledge_seen);
+  end
 
   assign start = apb_psel && apb_penable && !apb_pready && !request && !acknowledge_seen;
   assign finish = request && acknowledge_seen;

@@ -1,8 +1,10 @@
 // The core half of the register crossing, the registers and the table access
 // sequencer. A synchronized request is served once the root clock is running,
 // and the response is held with acknowledge until the request falls again.
-// A request still pending a few cycles after the core reset ends is answered
-// with an error and never performed. The lanes stand along the whole block, so
+// After a core reset we raise a notice and refuse every request that the APB
+// half may have raised before it acknowledged the notice and dropped that
+// acknowledge again. Such a request is answered with an error and never
+// performed. The lanes stand along the whole block, so
 // the table strobes, the read-back word and the idle flags are registered at
 // both ends, and a table access takes a few cycles more than the table needs.
 
@@ -20,6 +22,8 @@ module mor_config #(
   output logic                  acknowledge,
   output logic [31:0]           response_rdata,
   output logic                  response_error,
+  output logic                  reset_notice,
+  input  logic                  notice_acknowledge,
   output logic                  config_busy,
   output logic [LANES-1:0]      lane_enable,
   input  logic [LANES-1:0]      lane_idle,
@@ -70,9 +74,9 @@ module mor_config #(
   state_t next_state;
 
   logic request_seen;
+  logic notice_acknowledge_seen;
   logic control_clk;
   logic response_clk;
-  logic [1:0] settle_count;
   logic [2:0] access_phase;
   logic response_load;
 
@@ -101,6 +105,17 @@ module mor_config #(
     .d   (request),
     .q   (request_seen)
   );
+
+  // core reset notice
+  mor_sync u_notice_acknowledge_sync (
+    .clk (clk),
+    .d   (notice_acknowledge),
+    .q   (notice_acknowledge_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    reset_notice <= core_reset || (reset_notice && !notice_acknowledge_seen);
+  end
 
   // register read and checks
   assign enable_padded = 16'(lane_enable);
@@ -142,10 +157,13 @@ module mor_config #(
   always_comb begin
     next_state = state;
     case (state)
+      // The acknowledge of the notice falls only after the APB half has seen the
+      // notice fall, so any request raised for an access that started before then
+      // is already visible here.
       SETTLE: begin
-        if (settle_count == 2'd2 && request_seen) begin
+        if (!reset_notice && !notice_acknowledge_seen && request_seen) begin
           next_state = ANSWER;
-        end else if (settle_count == 2'd2) begin
+        end else if (!reset_notice && !notice_acknowledge_seen) begin
           next_state = IDLE;
         end
       end
@@ -202,7 +220,6 @@ module mor_config #(
   always_ff @(posedge control_clk) begin
     if (core_reset) begin
       state <= SETTLE;
-      settle_count <= '0;
       access_phase <= '0;
       table_word <= '0;
       acknowledge <= 1'b0;
@@ -211,10 +228,6 @@ module mor_config #(
       state <= next_state;
       acknowledge <= next_state == ANSWER;
       config_busy <= next_state != IDLE;
-
-      if (state == SETTLE) begin
-        settle_count <= settle_count + 2'd1;
-      end
 
       if (state == ACCESS) begin
         access_phase <= '0;

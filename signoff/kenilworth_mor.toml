@@ -32,13 +32,13 @@ reason = "asynchronous reset pins, each synchronized by two plain flops in its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_config.acknowledge"]
-reason = "four-phase request and acknowledge of the APB crossing"
+from = ["u_apb.request", "u_config.acknowledge", "u_config.reset_notice", "u_apb.notice_acknowledge"]
+reason = "four-phase request and acknowledge of the APB crossing, and the core reset notice with its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_config.response_rdata", "u_config.response_error"]
-reason = "held by the sender while its request or acknowledge is up, and sampled only after the synchronized handshake"
+reason = "held by the sender while its request or acknowledge is up, and sampled only after the synchronized handshake; after a core reset the core reloads its response only once the APB half has acknowledged the reset notice, which it does after seeing the acknowledge low"
 
 [[allow]]
 what = "unread_input"

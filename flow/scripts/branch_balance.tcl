@@ -522,13 +522,18 @@ proc repair_leaves {max_span max_sinks buffer_master} {
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
     set registers 0
+    set gates 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm [to_um $x] [to_um $y]]
       incr registers [register_clock_pin $iterm]
+      incr gates [expr {[is_clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"}]
     }
-    if {$registers && $registers == [llength $sinks]} {
+    # A leaf of clock gates alone is split too. The builder hung the 43 crossbar group gates
+    # on one BUFx8 over 103 fF of wire (R32), whose 348 ps at their clock pins broke the slew
+    # limit and made their registers up to 86 ps late.
+    if {($registers && $registers == [llength $sinks]) || ($gates && $gates == [llength $sinks])} {
       lappend leaves [list $net $driver $sinks]
     }
   }

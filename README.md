@@ -64,7 +64,6 @@ CI (`.ci/run`, which calls `make ci`) passed in 692 s on b69a4ce (a clean clone,
 - About 2,150 to 2,450 nets cross each vertical line through the centre of the block, against roughly 2,300 horizontal tracks that the global router has there, some 950 of them by the plan itself (the four bank buses, the table write data to all eight tables, the write data of banks 2 and 3 and the lanes' results). Derating M2 by 0.3 and M6 not at all lets the global route come out clean (R18, R20, R32).
 - `repair_design` after the new clock tree stopped with a segmentation fault three times (cause not found), so the tree stage leaves slew repair to global routing.
 - A table read takes 8 `pclk` cycles, exactly the interface's limit, with about 5 core cycles to spare before a ninth. Reading the four words in an overlapped sequence would win a cycle back.
-- The interface does not give a minimum width for `rst_n`. With `rst_n` low for one cycle, `s_axis_tready`, `ev_ready` and `res_valid` fall only two cycles after it drops, behind the synchronizer, so the bench's check that they fall at once does not hold for such a short reset and no run applies one.
 - Lane tables 2, 4 and 5 are clocked 0 to 14 ps behind the register mean instead of 60 ps ahead (R09), which costs hold buffers on their write data.
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
