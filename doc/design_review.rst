@@ -95,10 +95,10 @@ The second group (R2) came from a later reading of the plan, and each of its cas
      - A stale grant only marks its buffer, and the scan ends when it needs that row's first nibble.
      - Bench runs ``window`` (stream stopped) and ``stale`` (ages around 1,024 at full rate)
    * - R2-5
-     - ``rst_n`` alone during an APB table write clears the selection but not the request, and the write lands in lane 0 row 0.
+     - ``rst_n`` alone during an APB table write clears the selection but not the request, and the write lands in lane 0 row 0. A request still crossing when the core decides, or raised for an access that started during the reset, is served on the cleared registers, and the second answer after the reset can change the response while the APB half samples it.
      - high
-     - A request pending when the core reset ends is answered with ``PSLVERR`` and performs no access.
-     - Bench run ``reset`` (core reset at 72 stages of a table write)
+     - The core reset raises a notice that the APB half acknowledges once it has seen the core's acknowledge low. The core serves no request and keeps its response until that acknowledge has risen and fallen again, and answers a request still up then with ``PSLVERR`` and no access.
+     - Bench runs ``reset`` (core reset at 72 stages of a table write) and ``apb`` (short core resets at every ``clk`` cycle around a register write and a table write)
    * - R2-6
      - In scan capture one clock drives both halves of the APB crossing, but ``func`` times them as asynchronous and ``shift`` fixes ``scan_en``, so crossing hold is never checked.
      - medium

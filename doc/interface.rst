@@ -359,7 +359,7 @@ Both resets are asynchronous inputs, synchronized by two flops each in their own
 
 An APB access that starts while ``rst_n`` is low is answered with ``PSLVERR`` after the reset and has no effect.
 An access in progress when ``rst_n`` falls is either performed before the reset and answered OKAY, or answered with ``PSLVERR``, in which case it has no effect, except that a table write may already have been performed.
-An access that starts within 10 ``pclk`` cycles after ``rst_n`` rises can also be answered with ``PSLVERR``, and then has no effect.
+An access that starts within 10 ``pclk`` cycles after ``rst_n`` rises can also be answered with ``PSLVERR``, and then has no effect, and one that starts in the first ``pclk`` cycle after it rises always is.
 An access starts when its setup phase is sampled.
 
 Scan test

@@ -768,6 +768,10 @@ def build_apb():
     # core reset, then a lane disabled in mid-scan
     scenario.core_reset()
     disable_busy_lane(scenario, random.Random(41))
+
+    # short core resets around single writes, from a clean reset with every lane disabled
+    scenario.core_reset()
+    core_reset_sweep(scenario)
     return scenario
 
 
@@ -876,7 +880,7 @@ def build_reset():
     scenario.op(OP_WAIT_CYCLES, 600)
     scenario.core_reset(12)
 
-    # DR-2, DR-3: beat and event in the first cycle, APB right after, table load
+    # DR-2, DR-3: beat and event in the first cycle, a refused APB read right after, table load
     scenario.apb_read(LANE_ENABLE, 0)
     scenario.apb_read(RING_LIMIT, 4)
     scenario.apb_read(TABLE_SELECT, 0)
@@ -932,9 +936,7 @@ def build_reset():
         scenario.apb_write(TABLE_DATA[0], old)
         scenario.apb_write(TABLE_COMMAND, 1)
         scenario.apb_write(TABLE_DATA[0], new)
-        scenario.op(OP_TABLE_RESET, delay | (A_STRICT if delay <= 2 else 0), 40)
-        scenario.shadow_select = 0
-        scenario.shadow_data = [0, 0, 0, 0]
+        scenario.table_reset(delay, 40, strict=delay <= 2)
         scenario.apb_write(TABLE_SELECT, (target_lane << 8) | target_row)
         scenario.apb_write(TABLE_COMMAND, 2)
         if delay <= 2:
@@ -947,6 +949,79 @@ def build_reset():
             scenario.apb_write(TABLE_COMMAND, 2)
             scenario.apb_read(TABLE_DATA[0], word)
     return scenario
+
+
+def core_reset_sweep(scenario):
+    """Core resets of 3 and 7 cycles at every clk cycle around the setup of one write.
+
+    The write is RING_LIMIT = 9, or TABLE_COMMAND = 1 to lane 7 row 0x2D with the
+    new row in TABLE_DATA. The reset falls from well before the setup, so that the
+    write starts after rst_n rises or while it is low, to after the answer. Each
+    trial is checked once the core has settled: RING_LIMIT, the selected row, and
+    the sentinel in lane 0 row 0 that a write after a lost TABLE_SELECT would hit.
+    """
+    lane, row = 7, 0x2D
+    select = (lane << 8) | row
+    widths = (3, 7)
+    sentinel = [0x5E000000, 0x5E000001, 0x5E000002, 0x5E000003]
+    middle = [0x0F1E2D3C, 0x4B5A6978]
+
+    def trial_words(number, new):
+        low = (0xA0000000 if new else 0x0D000000) | number
+        high = (0x0E000000 if new else 0xB0000000) | number
+        return [low, middle[0], middle[1], high]
+
+    def load(words):
+        for n in range(4):
+            scenario.apb_write(TABLE_DATA[n], words[n])
+
+    # A table write takes the whole row, and every sentinel word differs from the trial
+    # words and from 0, so the outer two words show any write.
+    def check_sentinel():
+        # TABLE_SELECT is 0 after the reset, which selects the sentinel
+        scenario.apb_write(TABLE_COMMAND, 2)
+        for n in (0, 3):
+            scenario.apb_read(TABLE_DATA[n], sentinel[n])
+
+    scenario.apb_write(TABLE_SELECT, 0)
+    load(sentinel)
+    scenario.apb_write(TABLE_COMMAND, 1)
+
+    # The first reset ends 12 cycles before the setup, and the last falls after the answer,
+    # which comes 40 ns after the setup.
+    def offsets(width):
+        return range(-width - 12, 51)
+
+    # RING_LIMIT = 9
+    for width in widths:
+        for offset in offsets(width):
+            scenario.reset_trial(RING_LIMIT, 9, offset, width)
+            scenario.op(OP_APB_READ_EITHER, RING_LIMIT | A_CLEARED, 4, 9, 0x3F)
+            check_sentinel()
+
+    # TABLE_COMMAND = 1, with the old row loaded again before each trial
+    # Old and new rows differ in their outer words. The middle words are left in TABLE_DATA1
+    # and TABLE_DATA2 by the read-back of the trial before.
+    scenario.apb_write(TABLE_SELECT, select)
+    load(trial_words(0, False))
+    number = 0
+    for width in widths:
+        for offset in offsets(width):
+            number += 1
+            old, new = trial_words(number, False), trial_words(number, True)
+            scenario.apb_write(TABLE_DATA[0], old[0])
+            scenario.apb_write(TABLE_DATA[3], old[3])
+            scenario.apb_write(TABLE_COMMAND, 1)
+            scenario.apb_write(TABLE_DATA[0], new[0])
+            scenario.apb_write(TABLE_DATA[3], new[3])
+            scenario.reset_trial(TABLE_COMMAND, 1, offset, width)
+            scenario.apb_read(RING_LIMIT, 4)
+            check_sentinel()
+            scenario.apb_write(TABLE_SELECT, select)
+            scenario.apb_write(TABLE_COMMAND, 2)
+            for n in range(4):
+                scenario.op(OP_APB_READ_EITHER, TABLE_DATA[n] | A_NEW_IF_OK | A_OLD_IF_ERROR,
+                            old[n], new[n], MASK32)
 
 
 def build_wrap():

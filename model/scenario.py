@@ -34,9 +34,11 @@ OP_APB_WRITE = 0x10
 OP_APB_READ = 0x11
 OP_APB_READ_EITHER = 0x12
 OP_APB_POLL = 0x13
+OP_APB_SETTLE = 0x14
 OP_CORE_RESET = 0x20
 OP_APB_RESET = 0x21
 OP_TABLE_RESET = 0x22
+OP_RESET_TRIAL = 0x23
 OP_CHECK_EVENTS = 0x30
 OP_CHECK_RESULTS = 0x31
 OP_CHECK_QUIET = 0x33
@@ -46,6 +48,9 @@ A_ERROR = 1 << 16
 A_ERROR_ANY = 1 << 17
 A_NEW_IF_OK = 1 << 18
 A_NO_LIMIT = 1 << 19
+A_EARLY = 1 << 20
+A_OLD_IF_ERROR = 1 << 21
+A_CLEARED = 1 << 22
 A_NEW_EPOCH = 1 << 23
 A_STRICT = 1 << 23
 
@@ -60,6 +65,13 @@ FLAGGED_COUNT = 0x028
 MISMATCH_COUNT = 0x02C
 
 MASK32 = 0xFFFFFFFF
+
+# reset values and field masks of the registers that a write can change
+RESET_FIELDS = {LANE_ENABLE: (0, 0xFF), RING_LIMIT: (4, 0x3F), TABLE_SELECT: (0, 0xFFF)}
+RESET_FIELDS.update({address: (0, MASK32) for address in TABLE_DATA})
+# operations that make an APB access, which must wait for the core to settle after a reset
+APB_OPS = (OP_APB_WRITE, OP_APB_READ, OP_APB_READ_EITHER, OP_APB_POLL, OP_APB_RESET,
+           OP_TABLE_RESET, OP_RESET_TRIAL)
 
 
 class Epoch:
@@ -77,6 +89,8 @@ class Scenario:
         self.tables = [Table() for _ in range(LANES)]
         self.epochs = [Epoch()]
         self.ctrl = []
+        # the bench's opening reset counts as the first core reset
+        self.reset_at = 0
         self.shadow_select = 0
         self.shadow_data = [0, 0, 0, 0]
         self.last_results = []
@@ -131,7 +145,36 @@ class Scenario:
 
     # control program
     def op(self, code, arg=0, d0=0, d1=0, d2=0):
+        if self.reset_at is not None and code in APB_OPS:
+            first = len(self.ctrl) == self.reset_at
+            if first:
+                self.early_copy(code, arg, d0, d1)
+            self.ctrl.append((OP_APB_SETTLE, 0, 0, 0, 0))
+            if first and code == OP_APB_WRITE:
+                self.early_effect(arg & 0xFFF, d0)
+            self.reset_at = None
         self.ctrl.append((code, arg, d0, d1, d2))
+
+    def after_reset(self):
+        """The next APB access of the program is the first after a core reset."""
+        self.reset_at = len(self.ctrl)
+
+    def early_copy(self, code, arg, d0, d1):
+        """A copy of the first access after a core reset, made as soon as rst_n has risen."""
+        address = arg & 0xFFF
+        if code == OP_APB_WRITE:
+            assert address != TABLE_COMMAND, "a table command cannot follow a core reset"
+            self.ctrl.append((OP_APB_WRITE, address | A_EARLY, d0, 0, 0))
+        elif code == OP_APB_READ:
+            self.ctrl.append((OP_APB_READ, address | A_EARLY, d0, d1, 0))
+
+    def early_effect(self, address, data):
+        """The register keeps its reset value unless the early write was answered OKAY."""
+        if address not in RESET_FIELDS:
+            return
+        value, mask = RESET_FIELDS[address]
+        self.ctrl.append((OP_APB_READ_EITHER, address | A_EARLY | A_CLEARED, value, data & mask,
+                          mask))
 
     def apb_write(self, addr, data, error=False, any_error=False):
         arg = addr | (A_ERROR if error else 0) | (A_ERROR_ANY if any_error else 0)
@@ -154,11 +197,30 @@ class Scenario:
         self.op(OP_APB_POLL, addr, expect & mask, mask, cycles)
 
     def core_reset(self, cycles=8, new_epoch=True):
+        assert cycles >= 3, "rst_n must be low for at least three clk cycles"
         self.op(OP_CORE_RESET, cycles | (A_NEW_EPOCH if new_epoch else 0))
+        self.after_reset()
         self.shadow_select = 0
         self.shadow_data = [0, 0, 0, 0]
         if new_epoch:
             self.epochs.append(Epoch())
+
+    def table_reset(self, delay, hold, strict):
+        """A core reset of `hold` cycles, `delay` clk cycles into a TABLE_COMMAND write."""
+        self.op(OP_TABLE_RESET, delay | (A_STRICT if strict else 0), hold)
+        self.after_reset()
+        self.shadow_select = 0
+        self.shadow_data = [0, 0, 0, 0]
+
+    def reset_trial(self, address, data, offset, width):
+        """A write with a core reset of `width` cycles falling `offset` clk cycles after its setup."""
+        assert width >= 3 and -48 <= offset < 1 << 15
+        self.op(OP_RESET_TRIAL, (width << 16) | (offset & 0xFFFF), address, data & MASK32)
+        self.op(OP_APB_SETTLE)
+        self.shadow_select = 0
+        self.shadow_data = [0, 0, 0, 0]
+        if address == RING_LIMIT:
+            self.epoch.ring_limit = max(self.epoch.ring_limit, data)
 
     def load_row(self, lane, row, entries):
         self.tables[lane].load(row, entries)

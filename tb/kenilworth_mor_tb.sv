@@ -10,7 +10,7 @@ module kenilworth_mor_tb;
   localparam int STREAM_DEPTH = 16384;
   localparam int EVENT_DEPTH = 1024;
   localparam int RESULT_DEPTH = 1024;
-  localparam int CTRL_DEPTH = 4096;
+  localparam int CTRL_DEPTH = 16384;
 
   localparam int S_ROW = 0, S_FILL = 1, S_WAIT = 2, S_IDLE = 3, S_EPOCH = 4;
   localparam int E_EVENT = 0, E_IDLE = 1, E_SETTLED = 2, E_EPOCH = 4;
@@ -22,14 +22,19 @@ module kenilworth_mor_tb;
   localparam int OP_WAIT_EVENTS = 'h03, OP_WAIT_CYCLES = 'h04, OP_START_TRAFFIC = 'h05;
   localparam int OP_RES_READY = 'h06;
   localparam int OP_APB_WRITE = 'h10, OP_APB_READ = 'h11, OP_APB_READ_EITHER = 'h12;
-  localparam int OP_APB_POLL = 'h13;
+  localparam int OP_APB_POLL = 'h13, OP_APB_SETTLE = 'h14;
   localparam int OP_CORE_RESET = 'h20, OP_APB_RESET = 'h21, OP_TABLE_RESET = 'h22;
+  localparam int OP_RESET_TRIAL = 'h23;
   localparam int OP_CHECK_EVENTS = 'h30, OP_CHECK_RESULTS = 'h31, OP_CHECK_QUIET = 'h33;
 
   localparam int LATENCY_LIMIT = 140;
   localparam int STOPPED_LATENCY = 136;
   localparam real INTERVAL_LIMIT = 16.0;
   localparam int WATCHDOG_CYCLES = 150000;
+  localparam real SETTLE_PCLK = 10.0;
+
+  // where an access started relative to a core reset
+  localparam int T_BEFORE = 0, T_LOW = 1, T_ACROSS = 2, T_AFTER = 3;
 
   // ports
   logic         clk = 1'b0;
@@ -144,11 +149,20 @@ module kenilworth_mor_tb;
   int unsigned max_apb_cycles;
   int unsigned max_poll_cycles, poll_count;
   int unsigned trials_refused, trials_before, trials_across;
+  int unsigned early_count, early_refused, early_first;
+  real         early_least, early_most;
+  int unsigned sweep_count [2][4][2];
+  int unsigned sweep_trials, sweep_answered_low, sweep_refused_written;
 
   // APB state
   bit          apb_now;
-  bit          last_table_error;
   realtime     apb_done_time;
+  realtime     setup_time, ready_time;
+
+  // core reset edges, and the outcome of the last trial and of the last early access
+  realtime     fall_time, release_time;
+  bit          trial_error, early_error, trial_written;
+  int          trial_class;
 
   task automatic fail(input string reason);
     errors++;
@@ -396,6 +410,7 @@ module kenilworth_mor_tb;
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         reset_age = 0;
+        fall_time = $realtime;
         if (core_reset_epoch) jump_epoch();
       end
       rst_n = 1'b0;
@@ -411,6 +426,7 @@ module kenilworth_mor_tb;
       rst_n = 1'b1;
       core_in_reset = 1'b0;
       since_release = 0;
+      release_time = $realtime;
     end else begin
       since_release++;
       // low until the reset has been released for two cycles
@@ -443,6 +459,8 @@ module kenilworth_mor_tb;
     end
   end
 
+  always @(posedge apb_pready) ready_time = $realtime;
+
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, input bit limited);
@@ -455,6 +473,7 @@ module kenilworth_mor_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    setup_time = $realtime + pclk_period_ns / 2.0;
     cycles = 1;
     @(negedge apb_clk);
     apb_penable = 1'b1;
@@ -474,7 +493,8 @@ module kenilworth_mor_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     last_progress = cycle;
-    if (limited && !core_reset_seen && !test_mode && pclk_period_ns >= 9.99) begin
+    if (limited && !core_reset_seen && !test_mode && pclk_period_ns >= 9.99 &&
+        setup_time - release_time >= SETTLE_PCLK * pclk_period_ns) begin
       if (cycles > max_apb_cycles) max_apb_cycles = cycles;
       if (cycles > 8)
         fail($sformatf("APB access to %h took %0d pclk cycles", address, cycles));
@@ -487,9 +507,11 @@ module kenilworth_mor_tb;
       fail($sformatf("APB access to %h: PSLVERR %0d, expected %0d", address, error, arg[16]));
   endtask
 
+  // returns in the time step in which rst_n rises, so that an early access can take the
+  // next falling edge of pclk
   task automatic wait_core_reset_done();
     @(negedge clk);
-    while (core_reset_left > 0 || core_in_reset) @(negedge clk);
+    wait (core_reset_left == 0 && !core_in_reset);
   endtask
 
   // presetn during an access, released with the next access in the same edge
@@ -546,7 +568,8 @@ module kenilworth_mor_tb;
       end
     join
     wait_core_reset_done();
-    last_table_error = error;
+    trial_error = error;
+    trial_class = start_class(setup_time, ready_time);
     if (error) trials_refused++;
     else if (done_time < reset_time) trials_before++;
     else trials_across++;
@@ -554,6 +577,145 @@ module kenilworth_mor_tb;
       fail($sformatf("table write done before the core reset (delay %0d) got PSLVERR", delay));
     if (strict && !error)
       fail($sformatf("table write pending over a core reset (delay %0d) got no PSLVERR", delay));
+  endtask
+
+  // an access is placed by its setup sample and the rise of apb_pready
+  function automatic int start_class(input realtime setup, input realtime answer);
+    if (answer < fall_time) return T_BEFORE;
+    if (setup < fall_time) return T_ACROSS;
+    if (setup <= release_time) return T_LOW;
+    return T_AFTER;
+  endfunction
+
+  function automatic string class_name(input int start);
+    case (start)
+      T_BEFORE: return "answered before the reset";
+      T_LOW:    return "started with rst_n low";
+      T_ACROSS: return "in progress at the fall";
+      default:  return "started after the rise";
+    endcase
+  endfunction
+
+  function automatic real pclk_since_release(input realtime when);
+    return (when - release_time) / pclk_period_ns;
+  endfunction
+
+  // setup driven on the first falling edge of pclk after rst_n rose
+  function automatic bit first_pclk_cycle(input realtime setup);
+    return setup > release_time && pclk_since_release(setup) <= 1.501;
+  endfunction
+
+  task automatic check_settled(input logic [11:0] address);
+    if (core_in_reset || $realtime - release_time < SETTLE_PCLK * pclk_period_ns)
+      fail($sformatf("program access to %h within %0.0f pclk cycles of the core reset", address,
+                     SETTLE_PCLK));
+  endtask
+
+  task automatic settle_after_reset();
+    while (core_in_reset || $realtime - release_time < SETTLE_PCLK * pclk_period_ns)
+      @(negedge apb_clk);
+  endtask
+
+  // The first access after a core reset goes out at the first falling edge of pclk after
+  // rst_n rises, unless the trial before it is still waiting for its answer. The core
+  // refuses it in the first cycle, and may refuse it until the settling time is over.
+  task automatic early_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [31:0] expect_data, input logic [31:0] mask);
+    logic [31:0] read_data;
+    bit error;
+    real since;
+    if (core_in_reset) begin
+      fail($sformatf("early access to %h with rst_n low", address));
+      return;
+    end
+    apb_access(write, address, data, read_data, error, 1'b0);
+    since = pclk_since_release(setup_time);
+    early_error = error;
+    early_count++;
+    if (error) early_refused++;
+    if (early_count == 1 || since < early_least) early_least = since;
+    if (early_count == 1 || since > early_most) early_most = since;
+    if (verbose)
+      $display("%0d: early access to %h %0.2f pclk cycles after the core reset, PSLVERR %0d", cycle,
+               address, since, error);
+    if (first_pclk_cycle(setup_time)) begin
+      early_first++;
+      if (!error)
+        fail($sformatf("access to %h in the first pclk cycle after the core reset got no PSLVERR",
+                       address));
+    end else if (since >= SETTLE_PCLK && error) begin
+      fail($sformatf("access to %h %0.1f pclk cycles after the core reset got PSLVERR", address,
+                     since));
+    end
+    if (!write && !error && (read_data & mask) != expect_data)
+      fail($sformatf("APB read of %h gave %h, expected %h under mask %h", address, read_data,
+                     expect_data, mask));
+  endtask
+
+  // In a sweep trial rst_n falls `offset` clk cycles after the setup sample of one write and
+  // stays low for `width` cycles. The write goes out LEAD pclk cycles after a falling edge of
+  // pclk, so we know its setup sample in advance and can start the reset before it.
+  task automatic reset_trial(input int offset, input int width, input logic [11:0] address,
+                             input logic [31:0] data);
+    localparam int LEAD = 4;
+    logic [31:0] read_data;
+    bit error, answered_low;
+    int start, kind;
+    realtime planned_setup, target;
+    if (trial_written) sweep_refused_written++;
+    trial_written = 1'b0;
+    @(negedge apb_clk);
+    planned_setup = $realtime + (LEAD + 0.5) * pclk_period_ns;
+    target = planned_setup + offset * clk_period_ns;
+    if (target - clk_period_ns < $realtime) begin
+      fail($sformatf("reset trial offset %0d reaches before its lead", offset));
+      return;
+    end
+    fork
+      begin
+        repeat (LEAD - 1) @(negedge apb_clk);
+        apb_access(1'b1, address, data, read_data, error, 1'b0);
+      end
+      begin
+        // rst_n falls on the first falling edge of clk after the rising edge we wait for
+        #(target - clk_period_ns - $realtime);
+        @(posedge clk);
+        core_reset_epoch = 1'b0;
+        core_reset_left = width;
+      end
+    join
+    wait_core_reset_done();
+    if (setup_time != planned_setup)
+      fail($sformatf("reset trial setup at %0.3f ns, planned at %0.3f ns", setup_time, planned_setup));
+    start = start_class(setup_time, ready_time);
+    answered_low = ready_time >= fall_time && ready_time <= release_time;
+    trial_error = error;
+    trial_class = start;
+    kind = address == 12'h014;
+    sweep_trials++;
+    sweep_count[kind][start][error]++;
+    if (answered_low) sweep_answered_low++;
+    $display("reset trial %0d: write %h, rst_n low %0d cycles from %0.2f to %0.2f ns, answer at %0.2f ns, %s, %s",
+             sweep_trials, address, width, fall_time - setup_time, release_time - setup_time,
+             ready_time - setup_time, class_name(start), error ? "PSLVERR" : "OKAY");
+    case (start)
+      T_BEFORE:
+        if (error) fail($sformatf("write to %h answered before the core reset got PSLVERR", address));
+      T_LOW:
+        if (!error) fail($sformatf("write to %h started with rst_n low got no PSLVERR", address));
+      T_AFTER:
+        if (!error && first_pclk_cycle(setup_time))
+          fail($sformatf("write to %h in the first pclk cycle after the core reset got no PSLVERR",
+                         address));
+        else if (error && pclk_since_release(setup_time) >= SETTLE_PCLK)
+          fail($sformatf("write to %h %0.1f pclk cycles after the core reset got PSLVERR", address,
+                         pclk_since_release(setup_time)));
+      default: ;
+    endcase
+    // The APB half never sees rst_n, so an OKAY answer already on its way when rst_n falls
+    // can arrive while it is low. Every other answer must wait for the end of the reset.
+    if (answered_low && !(start == T_ACROSS && !error))
+      fail($sformatf("write to %h %s answered with rst_n low", address, class_name(start)));
   endtask
 
   function automatic bit programs_loaded();
@@ -574,8 +736,8 @@ module kenilworth_mor_tb;
     logic [7:0] op;
     logic [23:0] arg;
     logic [31:0] d0, d1, d2, read_data;
-    bit error;
-    int pc;
+    bit error, answer_error;
+    int pc, answer_class;
     int unsigned poll_start;
     pc = 0;
     forever begin
@@ -596,29 +758,50 @@ module kenilworth_mor_tb;
           res_ready_mode = int'(arg);
           res_ready_threshold = d0;
         end
-        OP_APB_WRITE: begin
-          apb_access(1'b1, arg[11:0], d0, read_data, error, 1'b1);
-          apb_check(arg[11:0], error, arg);
-        end
-        OP_APB_READ: begin
-          apb_access(1'b0, arg[11:0], 32'h0, read_data, error, 1'b1);
-          apb_check(arg[11:0], error, arg);
-          if ((read_data & d1) != d0)
-            fail($sformatf("APB read of %h gave %h, expected %h under mask %h", arg[11:0],
-                           read_data, d0, d1));
-        end
+        OP_APB_WRITE:
+          if (arg[20]) begin
+            early_access(1'b1, arg[11:0], d0, 32'h0, 32'h0);
+          end else begin
+            check_settled(arg[11:0]);
+            apb_access(1'b1, arg[11:0], d0, read_data, error, 1'b1);
+            apb_check(arg[11:0], error, arg);
+          end
+        OP_APB_READ:
+          if (arg[20]) begin
+            early_access(1'b0, arg[11:0], 32'h0, d0, d1);
+          end else begin
+            check_settled(arg[11:0]);
+            apb_access(1'b0, arg[11:0], 32'h0, read_data, error, 1'b1);
+            apb_check(arg[11:0], error, arg);
+            if ((read_data & d1) != d0)
+              fail($sformatf("APB read of %h gave %h, expected %h under mask %h", arg[11:0],
+                             read_data, d0, d1));
+          end
         OP_APB_READ_EITHER: begin
+          // d0 is the value without the access under test, d1 the value with it
+          answer_error = arg[20] ? early_error : trial_error;
+          answer_class = arg[20] ? T_AFTER : trial_class;
+          check_settled(arg[11:0]);
           apb_access(1'b0, arg[11:0], 32'h0, read_data, error, !arg[19]);
           apb_check(arg[11:0], error, arg);
           read_data &= d2;
           if (read_data != d0 && read_data != d1)
             fail($sformatf("APB read of %h gave %h, expected %h or %h", arg[11:0], read_data,
                            d0, d1));
-          else if (arg[18] && !last_table_error && read_data != d1)
-            fail($sformatf("table write answered without PSLVERR left %h, expected %h",
-                           read_data, d1));
+          else if (arg[18] && !answer_error && read_data != d1)
+            fail($sformatf("write answered without PSLVERR left %h at %h, expected %h",
+                           read_data, arg[11:0], d1));
+          else if (arg[21] && answer_error && answer_class != T_ACROSS && read_data != d0)
+            fail($sformatf("write refused with PSLVERR, %s, left %h at %h, expected %h",
+                           class_name(answer_class), read_data, arg[11:0], d0));
+          else if (arg[22] && read_data != (answer_class == T_AFTER && !answer_error ? d1 : d0))
+            fail($sformatf("%h reads %h after a write %s answered with %s",
+                           arg[11:0], read_data, class_name(answer_class),
+                           answer_error ? "PSLVERR" : "OKAY"));
+          if (arg[21] && answer_error && d0 != d1 && read_data == d1) trial_written = 1'b1;
         end
         OP_APB_POLL: begin
+          check_settled(arg[11:0]);
           poll_start = cycle;
           do begin
             apb_access(1'b0, arg[11:0], 32'h0, read_data, error, 1'b1);
@@ -635,8 +818,19 @@ module kenilworth_mor_tb;
           core_reset_left = int'(arg[15:0]);
           wait_core_reset_done();
         end
-        OP_APB_RESET: apb_reset_during(arg[11:0], d0, int'(d1), int'(d2));
-        OP_TABLE_RESET: table_reset_trial(int'(arg[15:0]), int'(d0), arg[23]);
+        OP_APB_SETTLE: settle_after_reset();
+        OP_APB_RESET: begin
+          check_settled(arg[11:0]);
+          apb_reset_during(arg[11:0], d0, int'(d1), int'(d2));
+        end
+        OP_TABLE_RESET: begin
+          check_settled(12'h014);
+          table_reset_trial(int'(arg[15:0]), int'(d0), arg[23]);
+        end
+        OP_RESET_TRIAL: begin
+          check_settled(d0[11:0]);
+          reset_trial(int'($signed(arg[15:0])), int'(arg[23:16]), d0[11:0], d1);
+        end
         OP_CHECK_EVENTS:
           if (events_accepted < d0 || events_accepted > d1)
             fail($sformatf("%0d events accepted, expected %0d to %0d", events_accepted, d0, d1));
@@ -703,9 +897,25 @@ module kenilworth_mor_tb;
     trials_refused = 0;
     trials_before = 0;
     trials_across = 0;
+    early_count = 0;
+    early_refused = 0;
+    early_first = 0;
+    early_least = 0.0;
+    early_most = 0.0;
+    foreach (sweep_count[kind, start, error]) sweep_count[kind][start][error] = 0;
+    sweep_trials = 0;
+    sweep_answered_low = 0;
+    sweep_refused_written = 0;
+    trial_written = 1'b0;
     apb_now = 1'b0;
-    last_table_error = 1'b0;
     apb_done_time = 0;
+    setup_time = 0;
+    ready_time = 0;
+    fall_time = 0;
+    release_time = 0;
+    trial_error = 1'b0;
+    early_error = 1'b0;
+    trial_class = T_BEFORE;
     rst_n = 1'b0;
     presetn = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -737,10 +947,15 @@ module kenilworth_mor_tb;
     else $display("run %s: clk %0.3f ns, pclk %0.3f ns", test, clk_period_ns, pclk_period_ns);
 
     // both resets together, each released on its own clock
-    core_reset_left = 24;
+    // The core reset ends last, so that the first access of the program meets a running APB
+    // slave in the first pclk cycle after rst_n rises.
+    core_reset_left = 1 << 30;
     bench_started = 1'b1;
     repeat (4) @(negedge apb_clk);
     presetn = 1'b1;
+    repeat (4) @(negedge apb_clk);
+    @(posedge clk);
+    core_reset_left = 1;
     wait_core_reset_done();
 
     run_control();
@@ -775,6 +990,21 @@ module kenilworth_mor_tb;
     if (trials_refused + trials_before + trials_across > 0)
       $display("table writes under core reset: %0d refused, %0d done before it, %0d done across it",
                trials_refused, trials_before, trials_across);
+    if (early_count > 0)
+      $display("first access after a core reset: %0d of %0d refused, %0d in the first pclk cycle, setup %0.2f to %0.2f pclk cycles after rst_n rose",
+               early_refused, early_count, early_first, early_least, early_most);
+    for (int kind = 0; kind < 2; kind++)
+      if (sweep_trials > 0)
+        $display("reset sweep of %s, refused/served: %0d/%0d started with rst_n low, %0d/%0d in progress at the fall, %0d/%0d started after the rise, %0d/%0d answered before the reset",
+                 kind ? "TABLE_COMMAND" : "RING_LIMIT",
+                 sweep_count[kind][T_LOW][1], sweep_count[kind][T_LOW][0],
+                 sweep_count[kind][T_ACROSS][1], sweep_count[kind][T_ACROSS][0],
+                 sweep_count[kind][T_AFTER][1], sweep_count[kind][T_AFTER][0],
+                 sweep_count[kind][T_BEFORE][1], sweep_count[kind][T_BEFORE][0]);
+    if (trial_written) sweep_refused_written++;
+    if (sweep_trials > 0)
+      $display("reset sweep: %0d trials, %0d answered while rst_n was low, %0d refused table writes already performed",
+               sweep_trials, sweep_answered_low, sweep_refused_written);
     $display("rows %0d, events %0d, results %0d, last result at cycle %0d", rows_accepted,
              events_accepted, results_seen, appear);
     $display("stream refused %0d, stream held by its gates %0d, events refused %0d cycles",

@@ -33,7 +33,8 @@ module random_tb;
     void'($urandom(seed));
     p_row = 200; p_ev = 60; p_ready = 200;
     repeat (4) @(negedge pclk); presetn = 1;
-    wait (!in_reset); repeat (20) @(negedge clk);
+    // the core may refuse accesses for 10 pclk cycles after rst_n rises
+    wait (!in_reset); repeat (10) @(negedge pclk);
     // tables
     for (int l = 0; l < 8; l++)
       for (int r = 0; r < 256; r += (mode == 2 ? 1 : 37)) begin
@@ -61,7 +62,7 @@ module random_tb;
     cycle++;
     if (reset_left > 0) begin rst_n = 0; reset_left--; in_reset = 1; rows = 0; end
     else begin rst_n = 1; in_reset = 0; end
-    if (!in_reset && $urandom_range(0, 60000) == 0) reset_left = $urandom_range(1, 30);
+    if (!in_reset && $urandom_range(0, 60000) == 0) reset_left = $urandom_range(3, 30);
     if (burst_left == 0 && quiet_left == 0) begin
       if ($urandom_range(0, 1)) burst_left = $urandom_range(1, 3000); else quiet_left = $urandom_range(1, 800);
       p_row = $urandom_range(0, 256); p_ev = $urandom_range(0, 256); p_ready = $urandom_range(0, 256);
