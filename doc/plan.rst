@@ -308,7 +308,9 @@ These have followed:
 - A lane's ``slot_free`` leaves out the load of its own cycle, and the queue masks a lane for the cycle after it loads it. The queue's load decision reads every lane's ``slot_free``, so the register had closed a one-cycle loop across the block (up to -131 ps in R13).
 
 Together they add about 185 flops. Synthesis of the first three in CI gives a chip area of 24,922 um2 against 24,924 um2 for the frozen RTL, so the outline stands.
-The fourth took the cells to 7,768 um2, for which 52% would give a core of 441.018 by 110.430 um, so the flow settings give the core as fixed figures (``CORE_WIDTH``, ``CORE_HEIGHT``) and the floorplan reports the size that 52% would give beside them. The core is 52.1% full with the current RTL.
+The fourth took the cells to 7,768 um2, for which 52% would give a core of 441.018 by 110.430 um, so the flow settings give the core as fixed figures (``CORE_WIDTH``, ``CORE_HEIGHT``) and the floorplan reports the size that 52% would give beside them.
+
+A fifth change followed from a case worked through the APB crossing: a write whose setup is sampled while ``rst_n`` is low raised its request only after the core had made its one check for pending requests, and so was served on the cleared registers (a ``TABLE_COMMAND`` then wrote lane 0 row 0). The crossing now carries the core reset notice described under Resets and modes. The ``apb`` run's reset sweep fails on the RTL before the change (a ``RING_LIMIT`` write started with ``rst_n`` low is answered OKAY and reads 9). It adds 4 flops (two synchronizers and two handshake flops, less the old settle counter) and leaves the core 52.2% full (R33).
 
 All 13 macros stand in one row on the south core edge, unrotated (R0) or mirrored about the y axis (MY).
 A macro's pins are all on its west edge on M4, so a pair of macros faces one shared channel, the western one mirrored and the eastern one plain.
