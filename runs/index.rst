@@ -358,3 +358,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0
      - 9,924
      - ``r32_small_tree_buffers.rst``
+   * - R33
+     - 045e707 (core reset notice in the APB crossing, gate-only leaves split), ``make back-end`` from an empty build, then a whole sign-off
+     - SIGNOFF PASS; own checks pass; port registers 36.0 ps from the mean, no slew miss
+     - 4.0
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 9,865
+     - ``r33_reset_notice_and_gate_leaves.rst``
