@@ -29,7 +29,8 @@ Clocks and resets
 ``clk`` runs at 1.125 GHz and ``pclk`` at 100 MHz, and the two are asynchronous.
 Both resets are asynchronous and are synchronized inside the block, so they need no timing at the chip level beyond the one-period bound in the block's own constraints.
 A core reset alone keeps the lane tables, so a chip-level soft reset need not reload them.
-The reset controller must hold ``rst_n`` low for at least three ``clk`` cycles, and software should wait 10 ``pclk`` cycles after ``rst_n`` rises before its first access, since an earlier one can be refused with ``PSLVERR``.
+The reset controller must hold ``rst_n`` low for at least three ``clk`` cycles, and high for at least 10 ``pclk`` cycles before it falls again.
+Software should wait 10 ``pclk`` cycles after ``rst_n`` rises before its first access, since an earlier one can be refused with ``PSLVERR``.
 
 The block's port budgets count from the mean clock arrival at its port registers.
 The chip's clock tree should deliver ``clk`` to the block pin with the latency that the neighbours' registers see, less the block's own insertion delay as the Liberty view gives it.

@@ -351,7 +351,7 @@ Both resets are asynchronous inputs, synchronized by two flops each in their own
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears the history, the queues, the lanes, the results and every register. The stream restarts at offset 0. Lane tables keep their contents. ``rst_n`` must be held low for at least three ``clk`` cycles. ``s_axis_tready``, ``ev_ready`` and ``res_valid`` are low until the reset has been released for two cycles. They fall by the third rising edge of ``clk`` after ``rst_n`` falls, and beats and events taken before then are discarded with the history.
+     - Clears the history, the queues, the lanes, the results and every register. The stream restarts at offset 0. Lane tables keep their contents. ``rst_n`` must be held low for at least three ``clk`` cycles, and high for at least 10 ``pclk`` cycles before it falls again. ``s_axis_tready``, ``ev_ready`` and ``res_valid`` are low until the reset has been released for two cycles. They fall by the third rising edge of ``clk`` after ``rst_n`` falls, and beats and events taken before then are discarded with the history.
    * - ``presetn`` alone
      - Resets the APB slave only, and the core runs on. ``apb_pready`` is low during the reset. An access already passed to the core completes there, and the slave waits for that acknowledge to end before it serves the next access.
    * - Both

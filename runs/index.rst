@@ -368,3 +368,13 @@ Overflow is the global router's estimate, and area is the standard-cell area of 
      - 0
      - 9,865
      - ``r33_reset_notice_and_gate_leaves.rst``
+   * - R34
+     - 0b07f78, RTL simulation of two core resets close together
+     - RTL simulation; no failure with ``rst_n`` high 6 ``pclk`` cycles or more
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r34_reset_spacing.rst``

@@ -62,6 +62,7 @@ CI (`.ci/run`, which calls `make ci`) passed in 741 s on 6ed23a3 (a clean clone 
 - Lane logic is not fenced, because the global placer did not converge with lane regions (R03).
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
 - Coverage misses two lines and eight branches, among them the sequencer's `default` branch in `mor_config`, which no legal state reaches (R33). The DRC deck runs on 108 of the die's 540 windows in every sign-off run, so the other windows are not checked by it.
+- The random bench draws core resets without the 10 `pclk` cycles of `rst_n` high that the interface requires between two of them, about once in 600 resets, so a seed could one day make an illegal pair (R34).
 - CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9, 1,484 s on 3390975, 1,328 s on 0419e26, 692 s on b69a4ce, 908 s on 1f15192 beside the patch stages and 741 s on 6ed23a3, against an aim of 20 minutes.
 
 ## Tools
