@@ -47,7 +47,7 @@ R33 (045e707's flow, whole `signoff` run and our own checks on its final netlist
 | Four-state reset | no unknown control output after reset | passes on the RTL and on the final netlist | own reset check on R33's netlist |
 
 The power figures rest on the fakeram Liberty, which is a typical view only, so they are estimates.
-CI (`.ci/run`, which calls `make ci`) passed in 741 s on 6ed23a3 (a clean clone with an empty HOME, 8 threads, nothing else running), against an aim of 20 minutes.
+CI (`.ci/run`, which calls `make ci`) passed in 807 s on d95ca8c (a clean clone with an empty HOME, 8 threads, nothing else running), against an aim of 20 minutes.
 
 ## Open items
 
@@ -63,7 +63,7 @@ CI (`.ci/run`, which calls `make ci`) passed in 741 s on 6ed23a3 (a clean clone 
 - Three mutants survive, and none can be caught by a short bench run. Two change no output of the block: `writer_busy` stuck at 1 in the root wake keeps the root clock running, and `|entry_valid_next` in the result stage's busy flag is covered by the lanes' and queue's busy flags; only clock power or a look inside would show them. The third, bit 19 of the writer's row counter, shows after 2^19 rows, which only the offset wrap run reaches (it fails there on the mutant), and that run is too long for the bench's list.
 - Coverage misses two lines and eight branches, among them the sequencer's `default` branch in `mor_config`, which no legal state reaches (R33). The DRC deck runs on 108 of the die's 540 windows in every sign-off run, so the other windows are not checked by it.
 - The random bench draws core resets without the 10 `pclk` cycles of `rst_n` high that the interface requires between two of them, about once in 600 resets, so a seed could one day make an illegal pair (R34).
-- CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9, 1,484 s on 3390975, 1,328 s on 0419e26, 692 s on b69a4ce, 908 s on 1f15192 beside the patch stages and 741 s on 6ed23a3, against an aim of 20 minutes.
+- CI took 1,835 s on 0111173 beside a global route, 1,948 s on 7ded1b9, 1,484 s on 3390975, 1,328 s on 0419e26, 692 s on b69a4ce, 908 s on 1f15192 beside the patch stages, 741 s on 6ed23a3 and 807 s on d95ca8c, against an aim of 20 minutes.
 
 ## Tools
 
